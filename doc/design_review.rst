@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. Every finding below was accepted and
+the plan was changed. A second review of the specification added the rows
+S1 to S5.
+
+Top bench runs are named by their ``+test`` and ``+case`` arguments in
+``designs/rce_top.json``, hash bench runs by their ``+test`` argument in
+``designs/rce_hash.json``. The Murphi models are ``model/probe_fill.m``
+(messages) and ``model/tag_table.m`` (tag table). An entry marked planned
+does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A step measured in camera depth with an unnormalized direction
+       skips space on oblique rays. At (u - cx)/fx = 0.75 and
+       (v - cy)/fy = 0.5, \|d\| is 1.35, so a block step moves 1.35 blocks
+       and can jump a whole block and the truncation band.
+     - high
+     - The ray generator also gives 1/\|d\|, and both step lengths are
+       measured in space.
+     - top ``cases`` with ``oblique_thin_wall``, reference model
+   * - R2
+     - A block step from free space lands past a surface that lies wholly
+       in the first allocated block (truncation 4 voxels, surface at
+       z = 86), so no sign change is seen.
+     - high
+     - A block step that lands in an allocated block goes back to the last
+       sample point and continues with truncation steps. A sample in an
+       unallocated block counts as positive.
+     - top ``cases`` with ``entry_surface``
+   * - R3
+     - Without tags for unallocated blocks, every free-space step probes
+       the hash. Two pipelines at 0.6 steps a cycle then need 1.2 probes a
+       cycle against one, and equal keys crowd one bank.
+     - high
+     - Tag entries for unallocated blocks, merging of misses on one key,
+       and one bucket read shared by queue heads on the same bank and row.
+     - top ``workload`` (figure ``steps_per_kcycle``), hash ``conflicts``
+   * - R4
+     - Dealing a 64-ray tile to one pipeline with 32 slots stalls the
+       dealer while the other seven pipelines idle.
+     - medium
+     - One open tile for each pipeline, rays sent round robin to pipelines
+       that hold a credit.
+     - top ``workload``, which reads every pipeline's counters
+   * - R5
+     - Clamping at a block's far face gives a sample that is not
+       trilinear. With f = 7.4 - x the sample reads +0.4 where the field is
+       -0.1, and the surface moves 0.42 voxel, on a third of the sample
+       positions.
+     - medium
+     - Samples read the neighbour blocks (y and z in the same bank cycle,
+       x in a second one), an unallocated neighbour reads as the positive
+       truncation value, and a sample may hold eight blocks.
+     - top ``cases`` with ``block_faces``, ``tag_table.m``
+   * - R6
+     - A core reset alone drops WVALID before WREADY and leaves bursts
+       outstanding, so the NoC pairs old and new bursts and stale read
+       beats fill new slots.
+     - high
+     - A core reset first drains both AXI ports. ``insert_ready`` and all
+       credits drop in the drain's first cycle.
+     - top ``reset_core`` (outstanding reads, WREADY held low)
+   * - R7
+     - A fabric reset alone clears the configuration toggle, so the running
+       core loads reset values mid-frame. A core reset alone replays the
+       last transfer, a start, when it ends.
+     - high
+     - Toggles and held data clear only while both resets are asserted, and
+       a receiver in reset follows its synchronizer without a load.
+     - top ``reset_fabric`` and ``reset_sweep`` (each cycle of a
+       configuration and a status transfer)
+   * - R8
+     - The synchronous reset cannot reach registers behind a closed clock
+       gate, so a tag entry keeps a random filling bit and the pipeline
+       deadlocks.
+     - high
+     - Every clock gate is held open while its domain is in reset.
+     - top ``reset_both`` from a random start, gate-level runs of the
+       sign-off from random starts, four-state reset simulation (planned)
+   * - R9
+     - Two inserts to one bucket two cycles apart both read the old word,
+       and the second write loses the first insert.
+     - medium
+     - An insert waits while a read-modify-write of the same bank and row
+       is in flight.
+     - hash ``inserts`` (back-to-back inserts), ``probe_fill.m``
+   * - R10
+     - A core reset clears both keyframe stages, and a stream without a
+       ready loses its data.
+     - medium
+     - The keyframe stages have no reset.
+     - keyframe check in every top run, ``reset_core`` among them
+   * - R11
+     - A 6-cycle probe loop puts the index (a six-term sum for x alone),
+       the grant and up to 290 um of wire in one stage, about 1,085 ps
+       against 650 ps.
+     - high
+     - The loop has 7 cycles, exactly the limit, with the index and the
+       grant in stages of their own. The hash latency is 5.
+     - hash ``latency``, placed timing of the hash and flat timing
+       (planned)
+   * - R12
+     - With one source point for each bump at a 50 um pitch, the top's
+       drop comes to about 2.3%, over a 2% share, while a partition's own
+       drop is about 0.2%.
+     - high
+     - The 3% is shared as 0.75% in each partition and 2.25% at the top,
+       and each bump is given as the points of the straps under its pad.
+     - IR check of the sign-off at every level (planned)
+   * - R13
+     - Four credits on a 5-cycle credit loop give 0.8 probes a cycle for
+       each cluster.
+     - medium
+     - Queues and credits are at least 5 deep (6 are used), with the
+       counter bypass specified.
+     - hash ``sustained``
+   * - R14
+     - Two columns of four 84 um banks fill 336 of the hash's 342 um, so
+       the platform's halos do not fit.
+     - medium
+     - The banks of a column abut, with 3 um at each end and no core ring.
+       Clusters are at least 165 um tall with their eight banks in one row.
+     - floorplan check script and placement check (planned)
+   * - S1
+     - Cached blocks and unallocated tags are never invalidated, so a later
+       frame uses an old volume after new inserts and DRAM writes.
+     - high
+     - Every pipeline empties its tag table at each frame start
+       (``cfg_flush``).
+     - top ``cases`` with ``frames``, ``probe_fill.m``, ``tag_table.m``
+   * - S2
+     - After power-up the outstanding count is random, so a core reset
+       that waits for the AXI drain may never end.
+     - high
+     - When both resets are asserted, the core reset starts at once
+       without a drain. Power-up resets the NoC too.
+     - top ``reset_both`` from a random start
+   * - S3
+     - The top's IR-drop check has no source for the current drawn inside
+       the partitions, so it reports too little drop.
+     - high
+     - The sign-off command counts each hardened partition's own workload
+       power as macro power at the top.
+     - IR check of the top in the first whole sign-off run (planned)
+   * - S4
+     - Samples that hold some blocks while waiting for others can fill all
+       16 slots, and no ray can go on.
+     - high
+     - A sample pins its blocks only from lookup to bank read, and only the
+       oldest waiting ray reserves the blocks filled for it.
+     - ``tag_table.m``, top ``cases`` with ``block_faces`` (an eight-block
+       corner sample)
+   * - S5
+     - After a core reset alone, the AHB registers and the core's copy of
+       the configuration disagree.
+     - medium
+     - The whole held configuration is sent again after each core reset
+       alone.
+     - top ``reset_core``
