@@ -1,0 +1,66 @@
+{
+  "top": "rce_hash",
+  "files": [
+    "rtl/rce_pkg.sv",
+    "rtl/rce_clock_gate.sv",
+    "rtl/rce_sram_256x128.sv",
+    "rtl/rce_hash.sv",
+    "rtl/rce_hash_arbiter.sv",
+    "rtl/rce_hash_bank.sv",
+    "rtl/rce_hash_clear.sv",
+    "rtl/rce_hash_fifo.sv",
+    "rtl/rce_hash_index.sv",
+    "rtl/rce_hash_insert.sv",
+    "rtl/rce_hash_queue.sv",
+    "rtl/rce_hash_response.sv",
+    "rtl/rce_hash_serve.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rce_hash_tb",
+    "files": [
+      "tb/rce_hash_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=clear +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=latency +seed=2",
+      "+test=sustained +seed=3",
+      "+test=conflicts +seed=4",
+      "+test=inserts +seed=5",
+      "+test=random +seed=6",
+      "+test=random +seed=7",
+      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+12"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
