@@ -1,0 +1,64 @@
+# Simulator commands for the testbenches
+#
+# Include from the top Makefile, or run alone:
+#   make -f tools/sim.mk bench-hash
+#   make -f tools/sim.mk bench-top TOP_RUNS="workload plane"
+
+SIM_DIR ?= build/bench
+SIM_THREADS ?= 4
+PERIOD_NS ?= 0.709
+BENCH_ARGS ?=
+MODELS = tb/models/fakeram_256x128.v tb/models/fakeregfile_32x46.v tb/models/ICGx1_ASAP7_75t_R.v
+
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  --x-initial unique --build-jobs $(SIM_THREADS) -j $(SIM_THREADS)
+
+# design and bench files from the design descriptions
+design_files = $(shell python3 -c "import json; d = json.load(open('designs/$(1).json')); print(' '.join(d['files'] + d['bench']['files']))")
+design_runs = $(shell python3 -c "import json; d = json.load(open('designs/$(1).json')); print('\n'.join(a.replace(' ', '~') for a in d['bench']['plusargs']))")
+
+.PHONY: bench-hash bench-top bench-hash-build bench-top-build
+
+# Build one bench with Verilator
+define build_bench
+	@echo "== building $(1) bench"
+	@mkdir -p $(SIM_DIR)/$(1)
+	@verilator $(VERILATOR_FLAGS) --top-module $(1)_tb -Mdir $(SIM_DIR)/$(1)/obj -o V$(1)_tb \
+	  $(MODELS) $(call design_files,$(1)) > $(SIM_DIR)/$(1)/build.log 2>&1 || (grep -m20 '%Error' $(SIM_DIR)/$(1)/build.log; exit 1)
+endef
+
+# Run every plusargs entry of a design description and list the verdicts
+define run_bench
+	@echo "== running $(1) bench"
+	@fail=0; for run in $(call design_runs,$(1)); do \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	  start=$$(date +%s%N); \
+	  $(SIM_DIR)/$(1)/obj/V$(1)_tb $$args $(BENCH_ARGS) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$(1)/$$name.log 2>&1; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $(SIM_DIR)/$(1)/$$name.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(SIM_DIR)/$(1)/$$name.log; then \
+	    printf "  pass  %-60s %6d ms\n" "$$name" "$$took"; \
+	  else printf "  FAIL  %-60s %6d ms  %s\n" "$$name" "$$took" "$$(grep -m1 'BENCH FAIL\|%Error' $(SIM_DIR)/$(1)/$$name.log)"; fail=1; fi; \
+	done; exit $$fail
+endef
+
+bench-hash-build:
+	$(call build_bench,rce_hash)
+
+bench-top-build:
+	$(call build_bench,rce_top)
+
+bench-hash: bench-hash-build
+	$(call run_bench,rce_hash)
+
+bench-top: bench-top-build
+	$(call run_bench,rce_top)
+
+# Four-state runs in Poppy: make -f tools/sim.mk bench-hash-poppy POPPY_ARGS="+test=clear"
+POPPY_ARGS ?= +test=random
+POPPY_SEED ?= 1
+
+bench-%-poppy:
+	@mkdir -p $(SIM_DIR)/$*
+	@echo "$(MODELS) $(call design_files,rce_$*)" | tr ' ' '\n' > $(SIM_DIR)/$*/poppy.f
+	poppy sim -f $(SIM_DIR)/$*/poppy.f --timescale 1ns/1ps --top rce_$*_tb --seed $(POPPY_SEED) $(POPPY_ARGS) +period_ns=$(PERIOD_NS)
