@@ -326,8 +326,10 @@ module rce_cluster
   endfunction
 
   // probe arbiter, one probe a cycle against the probe credits
+  // A credit that arrives this cycle may be spent at once, which closes the
+  // credit loop in 5 cycles.
   assign probe_choice = round_robin(pipe_probe_valid, probe_pointer_q);
-  assign probe_send = |pipe_probe_valid && (probe_credits_q != 4'd0);
+  assign probe_send = |pipe_probe_valid && (probe_credits_q != 4'd0 || probe_credit_q);
 
   always_comb begin
     for (int p = 0; p < PIPES_PER_CLUSTER; p++) begin
