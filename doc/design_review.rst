@@ -10,8 +10,9 @@ S1 to S5.
 Top bench runs are named by their ``+test`` and ``+case`` arguments in
 ``designs/rce_top.json``, hash bench runs by their ``+test`` argument in
 ``designs/rce_hash.json``. The Murphi models are ``model/probe_fill.m``
-(messages) and ``model/tag_table.m`` (tag table). An entry marked planned
-does not exist yet.
+(messages) and ``model/tag_table.m`` (tag table), both run by
+``make model``. The project's own checks are described in
+``tests/README.rst``. An entry marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ does not exist yet.
      - high
      - The ray generator also gives 1/\|d\|, and both step lengths are
        measured in space.
-     - top ``cases`` with ``oblique_thin_wall``, reference model
+     - top ``cases`` with ``oblique_thin_wall``, ``model/test_ref.py``
    * - R2
      - A block step from free space lands past a surface that lies wholly
        in the first allocated block (truncation 4 voxels, surface at
@@ -88,8 +89,9 @@ does not exist yet.
        deadlocks.
      - high
      - Every clock gate is held open while its domain is in reset.
-     - top ``reset_both`` from a random start, gate-level runs of the
-       sign-off from random starts, four-state reset simulation (planned)
+     - top ``reset_both`` from a random start, four-state reset
+       simulation of every level (``make reset-x``), gate-level runs of
+       the sign-off from random starts
    * - R9
      - Two inserts to one bucket two cycles apart both read the old word,
        and the second write loses the first insert.
@@ -110,7 +112,7 @@ does not exist yet.
      - high
      - The loop has 7 cycles, exactly the limit, with the index and the
        grant in stages of their own. The hash latency is 5.
-     - hash ``latency``, placed timing of the hash and flat timing
+     - hash ``latency``, placed timing of the hash (planned), flat timing
        (planned)
    * - R12
      - With one source point for each bump at a 50 um pitch, the top's
@@ -133,7 +135,8 @@ does not exist yet.
      - medium
      - The banks of a column abut, with 3 um at each end and no core ring.
        Clusters are at least 165 um tall with their eight banks in one row.
-     - floorplan check script and placement check (planned)
+     - ``scripts/check_floorplan.py`` on the placed hash and cluster
+       (``make check-floorplan``)
    * - S1
      - Cached blocks and unallocated tags are never invalidated, so a later
        frame uses an old volume after new inserts and DRAM writes.
@@ -161,8 +164,9 @@ does not exist yet.
      - high
      - A sample pins its blocks only from lookup to bank read, and only the
        oldest waiting ray reserves the blocks filled for it.
-     - ``tag_table.m``, top ``cases`` with ``block_faces`` (an eight-block
-       corner sample)
+     - top ``cases`` with ``block_faces`` (an eight-block corner sample),
+       ``tag_table.m`` for the model's holder rule. The built holder rule
+       is not model-checked (specification, section "Protocol models").
    * - S5
      - After a core reset alone, the AHB registers and the core's copy of
        the configuration disagree.

@@ -50,8 +50,9 @@ Clocks, resets and test
      - in
      - 1
      - High in scan shift and capture. Holds every clock gate open and
-       hands both resets straight from the pins to the flops. Low in
-       function.
+       makes each reset synchronizer pass its pin straight through. The
+       core reset still runs through the reset controller's drain and hold
+       (specification, section "Resets"). Low in function.
    * - ``scan_en``
      - in
      - 1
@@ -235,9 +236,10 @@ during the drain of a core reset.
      - out
      - 1
      - The hash takes an insert on this edge if ``insert_valid`` is high.
-       A register output. Low during the drain and the internal reset of the
-       core, during the bucket clear that follows, and while the insert unit
-       is full.
+       The AND of the hash's ready register and the top's drain register.
+       Low during the drain and the internal reset of the core, during the
+       bucket clear that follows, and while the hash's insert buffer has no
+       room for one more.
    * - ``insert_data``
      - in
      - 64
@@ -252,12 +254,30 @@ Inserts are applied in the order they are taken. There is no delete: a core
 reset clears every bucket, so the fusion engine must insert every block
 again after one.
 
-When no other request wants its bank, an insert taken on edge n reads its
-bucket on edge n + 3 and writes it on edge n + 5 (SRAM clock edges), so a
-probe loaded into the hash's input register on edge n + 3 or later sees it.
-A frame sees every insert taken before its start was written.
-An insert taken during a frame may or may not be seen by the rest of that
-frame (the order is free), and is seen by every later frame.
+The edges of an insert inside the hash are given in the specification,
+section "Inserts". At the ports, a probe loaded into the hash's input
+register on edge m sees an insert taken on edge n as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - probe loaded on
+     - bucket seen
+   * - m <= n + 2
+     - the old bucket, when neither waits for its bank
+   * - n + 3 <= m
+     - the new bucket, when the insert does not wait for its bank
+   * - n + 28 <= m
+     - the new bucket in every case
+
+Between these bounds the outcome depends on bank contention and is free.
+The last bound covers the worst case, in which three inserts are ahead of
+this one and each of the four loses four grants and waits for the previous
+insert's read and write. A frame sees every insert taken before its
+start was written. An insert taken during a frame may or may not be seen
+by the rest of that frame (the order is free), and is seen by every later
+frame.
 
 Keyframe pass-through
 ---------------------
@@ -326,9 +346,10 @@ Register interface (AHB-Lite)
      - out
      - 1
      - Low in the data phase of a write to CTRL or to a configuration
-       register while a configuration transfer to the core is in flight
-       (after a start or a core reset, about 3 fabric cycles). High
-       otherwise, so reads and other writes have no wait state.
+       register while a configuration transfer to the core is in flight.
+       A transfer starts with a start or when a core reset ends, and such a
+       write then takes 2 to 4 wait states. High otherwise, so reads and
+       other writes have no wait state.
    * - ``ahb_hresp``
      - out
      - 1
@@ -406,8 +427,9 @@ zeros above them.
      - [10:0] width, [26:16] height
      - RW
      - 0
-     - Pixels. Bits 2:0 and 18:16 read as zero, so both are multiples
-       of 8, at most 2040.
+     - Pixels. Only bits 10:3 and 26:19 are stored, so bits 2:0 and
+       18:16 read as zero and both sizes are multiples of 8, at most
+       2040.
    * - 0x0C
      - VOLUME_BASE
      - [31:10]
@@ -501,7 +523,7 @@ zeros above them.
      - Frames done since the core reset, wraps.
    * - 0x68
      - PIXELS_DONE
-     - [31:0]
+     - [21:0]
      - RO
      - 0
      - Write responses received since the last start.
@@ -550,14 +572,19 @@ the core's first status transfer after its reset, and frame_done is not
 set.
 
 STATUS.busy, STATUS.frame_done and the read-only counters are copies of
-core state that cross to the fabric clock, a few cycles of each clock after
-the core. STATUS.frame_done is set and STATUS.busy cleared by the same
-crossing, so busy never reads clear before frame_done is set for that
-frame. A core reset aborts the frame: after the core's first status
-transfer that follows the reset, STATUS.busy reads 0, frame_done is not
-set and the counters read zero. The copies keep their values through a
-fabric reset alone, while CTRL.irq_enable and the sticky STATUS bits
-clear.
+core state that cross to the fabric clock in snapshots. A change in the
+core shows over AHB-Lite at most 8 fabric cycles (20 ns) later: a snapshot
+leaves at most 3 fabric and 4 core cycles after the one before, and
+reaches the registers 3 fabric cycles after it leaves. A synchronizer that
+resolves late adds one cycle of its clock. STATUS.frame_done is set and
+STATUS.busy cleared by the same snapshot, so busy never reads clear before
+frame_done is set for that frame. A core reset aborts the frame: after the
+core's first snapshot that follows the reset, STATUS.busy reads 0,
+frame_done is not set and the counters read zero. The copies keep their
+values through a fabric reset alone, while CTRL.irq_enable and the sticky
+STATUS bits clear. Snapshots that arrive while the fabric reset is
+asserted are not loaded, so an event in them (a frame done, an error, a
+dropped insert) sets no sticky bit.
 
 Scan chains
 -----------
@@ -616,7 +643,8 @@ output is registered inside the partition. ``p`` is the pipeline index,
    * - ``core_rst_n``
      - in
      - 1
-     - Synchronous reset, active low, registered once at the input.
+     - Synchronous reset, active low, registered once at the input. Its
+       minimum length is in the specification, section "Minimum lengths".
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -784,7 +812,8 @@ partition. ``N`` is the cluster, 0 to 3.
    * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``
      - in
      - 1
-     - As for the cluster.
+     - As for the cluster. Every sender must be in reset in the same
+       cycles as the hash.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
@@ -816,6 +845,12 @@ Without contention, a probe loaded into the hash's input register on edge
 E1 has its response in the output register on edge E6, 5 cycles later, and
 its credit pulse in the credit register on edge E3. The schedule is in the
 specification, section "Probe loop".
+
+The input port registers of the probe and insert ports have no reset and
+no logic in front of them. A probe sent without a credit is a protocol
+violation, and its queue can overflow. An insert is taken only on an edge
+on which ``insert_valid`` and ``insert_ready`` are both high, so a valid
+offered while ready is low is not taken.
 
 Credits
 -------
@@ -872,7 +907,8 @@ Where requests meet
      - A second insert to a bank and row whose read-modify-write is in
        flight waits for the write, so both take effect in order.
    * - insert into a full bucket
-     - Dropped, ``insert_overflow`` pulses once.
+     - Dropped. The bucket is written back unchanged and
+       ``insert_overflow`` pulses once.
    * - insert with a key already present
      - Replaces the pointer of that entry, even in a full bucket.
    * - equal keys, or one bank and row, from several clusters
@@ -880,7 +916,8 @@ Where requests meet
        the same cycle.
    * - several clusters on one bank, other rows
      - One row is read a cycle. The grant rotates over the four queues and
-       the insert unit, and the others wait in order.
+       the insert unit, and the others wait in order. An insert loses at
+       most four grants in a row.
    * - fill and sample read on a cache bank
      - The fill writes first and the sample read waits.
    * - two pipelines of a cluster on the probe or fetch port
@@ -928,8 +965,11 @@ reset sequence and its lengths are in the specification, section
        transfers are ignored. The first transfer taken is the one whose
        address phase is sampled on the third ``fabric_clk`` edge after
        ``fabric_rst_n`` is released. A core reset alone does not stop the
-       bus and configuration writes are kept. A start in a core reset is
-       lost as described under `Register interface (AHB-Lite)`_.
+       bus and configuration writes are kept. When it ends, the
+       configuration is sent to the core again, and writes to CTRL and the
+       configuration registers wait while that transfer is in flight. A
+       start in a core reset is lost as described under
+       `Register interface (AHB-Lite)`_.
    * - ``irq``
      - Low while the fabric reset is asserted.
    * - keyframe

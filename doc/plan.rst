@@ -23,8 +23,8 @@ partition and one hash partition, each hardened on its own.
      - job
    * - ``rce_raygen``
      - top
-     - Turns pose and intrinsics into ray directions (ten pipeline stages)
-       and deals tiles to the eight march pipelines.
+     - Turns pose and intrinsics into ray directions and deals tiles to
+       the eight march pipelines.
    * - ``rce_fetch``
      - top
      - Queues block fetches, issues AXI4 read bursts and drives the fill
@@ -61,15 +61,40 @@ partition and one hash partition, each hardened on its own.
        read-modify-write unit, the responses and the bucket clear.
 
 A march pipeline issues at most one ray evaluation a cycle from its ready
-slots, round robin. The evaluation reads the ray state, computes the
-position, looks up the blocks in the tag table, reads the cache banks,
-interpolates, steps and writes the state back. A ray that needs a missing
-block goes to a waiting state and is issued again when the miss unit
-completes a block. If a ray comes back to the scheduler L cycles after its
-issue, 32 slots allow at most 32/L evaluations a cycle, so the target of
-0.6 steps a cycle needs L to be at most 53 cycles. The difference to one
-evaluation a cycle covers the second bank cycle of an x crossing, fills,
-ray arrival and the refinement divider.
+slots, round robin from the slot after the last one issued. An evaluation
+passes 22 stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - stage
+     - work
+   * - 0, 1
+     - issue, read of the three ray-state register files
+   * - 2
+     - ray state (a new ray takes T_NEAR, a refined ray its surface depth)
+   * - 3 to 5
+     - t x d, both step lengths, position and block decode, range check
+   * - 6, 7
+     - tag lookup of up to eight blocks, resolve (end, miss, unallocated
+       step, step back or sample)
+   * - 8 to 10
+     - bank reads, with a second read cycle for an x crossing
+   * - 11 to 19
+     - trilinear interpolation
+   * - 20
+     - step and sign change
+   * - 21
+     - ray state written back, slot ready again
+
+A ray that needs a missing block goes to a waiting state and is issued
+again when the miss unit completes a block. If a ray comes back to the
+scheduler L cycles after its issue, 32 slots allow at most 32/L evaluations
+a cycle, so the target of 0.6 steps a cycle needs L to be at most 53
+cycles, against the 22 of the pipeline. The difference to one evaluation a
+cycle covers the second bank cycle of an x crossing, fills, ray arrival and
+the refinement divider.
 
 Number formats
 --------------
@@ -145,11 +170,15 @@ a and b alone.
 Ray marching
 ------------
 
-A ray holds its camera depth t, the step back ``back`` to its last sample
-(Q4.8, 12 bits), the last sample value ``f_last``, and three flags:
-``have_last``, ``near`` (truncation stepping) and ``last_alloc`` (the last
-sample lay in an allocated block). A new ray starts at t = T_NEAR with all
-flags clear.
+A ray holds its camera depth t, the step back ``back`` to its last sample,
+the last sample value ``f_last``, and three flags: ``have_last``, ``near``
+(truncation stepping) and ``last_alloc`` (the last sample lay in an
+allocated block). A new ray starts at t = T_NEAR with all flags clear.
+Because ``back`` is always either ``dt_block`` or ``dt_trunc``, and both
+are constant for a ray, the pipeline stores it as one bit that selects
+between them and recomputes both step lengths at every evaluation. Its
+ray state is 41 bits: t on 21 bits, ``f_last``, the three flags and that
+bit.
 
 Each evaluation of a ray at t does the following:
 
@@ -187,6 +216,13 @@ An evaluation is one step, whatever its outcome. Steps 3 and 5 count the
 sample of an unallocated centre block as positive, so a surface that lies
 wholly in the first allocated block after free space is still seen.
 
+A step is at most 4,095, because 1/\|d\| is at most 1, so t can pass T_FAR by that much
+before the next evaluation ends the ray. T_FAR must be at most
+2^20 - 4096 (0xFF000) so that t stays below 2^20, which the reference model
+assumes. With a larger T_FAR the RTL still ends a ray whose t passed 2^20
+at its next evaluation, because it keeps t on 21 bits, while the model
+stops with an assertion.
+
 Results
 -------
 
@@ -203,9 +239,19 @@ byte ``2(x + 8y + 64z)``, so AXI beat k carries the x-rows ``y = 2(k mod 4)``
 (bits 127:0) and ``y + 1`` (bits 255:128) at ``z = k div 4``. The cache has
 four 256x128 banks. The row (y, z) of slot s lies in bank ``{z[0], y[0]}``
 at word ``16s + 4(z >> 1) + (y >> 1)``, with voxel x in bits
-``16x + 15 : 16x``. A fill beat writes two banks. A sample reads each bank
-once, and a second time for the +x neighbour block where ``l_x = 7``. A fill
-beat has priority over a sample read on any bank, and the sample waits.
+``16x + 15 : 16x``.
+
+A fill beat passes the cluster's fill input register and one register that
+routes it to its pipeline, and is then written into two banks. A sample
+reads each bank once, and a second time for the +x neighbour blocks where
+``l_x = 7``. That second cycle is skipped when none of the +x blocks is
+cached, because an unallocated block needs no read. A fill beat takes all
+four banks of its pipeline for its cycle, and the sample waits.
+
+Block coordinates are 14 bits, so the voxel range -65536 to 65535 holds
+blocks -8192 to 8191. The +x, +y or +z neighbour of block 8191 lies outside
+the volume and reads as unallocated, whatever the hash holds for the key
+that the coordinate would wrap to.
 
 Tag table
 ~~~~~~~~~
@@ -221,27 +267,59 @@ that finds a block missing or filling pins nothing, and its ray waits.
 
 The miss unit handles one key at a time. It probes the hash. On a miss it
 writes the key into the next unallocated entry, round robin. On a hit it
-takes a victim slot, marks it filling, requests the fetch and marks the
-entry valid when beat 31 has been written. Rays that wait for the key under
-miss are all released by its completion, so one key is fetched only once.
+searches a victim slot, marks it filling, requests the fetch and marks the
+entry valid when beat 31 has been written. The issue stage is held while
+the victim is searched. Each completion (a fill done or an unallocated
+entry written) releases every waiting ray. A released ray is issued again
+and either finds its blocks or waits again. Because the miss unit takes a
+new key only when it is idle, a key is never fetched twice at once.
 
-The oldest waiting ray is the holder. While there is a holder, the miss
-unit takes only its missing blocks, and every cached entry filled for it is
-reserved until its sample has read the banks. No other ray pins or
-reserves anything while it waits. With at most eight blocks reserved and
-only samples in flight holding pins, the holder always finds a victim in
-the end, so the pipeline cannot deadlock. The holder's unallocated entries
-need no reservation, because at most eight are written for it before its
-sample and 16 are kept.
+The holder is the ray whose miss the idle miss unit took while there was
+no holder. While it holds, the miss unit takes only the holder's misses,
+every slot that is filled is reserved, and other rays that miss only wait.
+The holding ends when the holder's evaluation passes the lookup (sample,
+step or end). Its reservations then clear and every waiting ray is
+released, so the first miss after that makes the next holder, and every
+other waiting ray began waiting after the holder did. A holder waits at
+the same position, so it needs at most eight blocks and at most eight
+slots are reserved. With pins held only by samples in flight, a victim is
+always found in the end and the pipeline cannot deadlock. Unallocated
+entries are not reserved, because at most eight are written for the holder
+before its sample and 16 are kept.
 
 The victim is a free entry if there is one (the lowest), else the next
-valid entry, round robin, that is neither pinned nor reserved. If there is
-none, the miss unit waits for a pin to clear.
+valid entry, round robin, that is neither pinned nor reserved. A victim is
+taken one cycle after its choice and checked again then. If there is none,
+the miss unit waits for a pin to clear.
+
+Three bypasses keep a cycle-level hazard from losing a ray or a block:
+
+* A ray whose lookup finds a block missing in the cycle of a completion or
+  of the end of a holding goes straight back to ready.
+* The victim search skips every slot that a lookup in stage 6 or 7 may
+  pin, as well as the slots pinned by samples in the cache stages.
+* A completion while a ray is in stage 6 or 7 makes its lookup stale, and
+  the ray is issued again with its state unchanged.
 
 ``cfg_flush`` at each frame start makes every cached and unallocated entry
-free. It arrives only while no ray is in the pipeline, so nothing is
-pinned, reserved or filling then. Inserts and DRAM writes completed before
-the start are therefore seen by the whole frame.
+free and ends any holding. It arrives only while no ray is in the
+pipeline, so nothing is pinned, reserved or filling then. Inserts and DRAM
+writes completed before the start are therefore seen by the whole frame.
+
+Ending rays
+~~~~~~~~~~~
+
+A ray that ends goes into the refinement queue (4 entries) of its
+pipeline. The divider takes two quotient bits a cycle (radix 4) and needs 7
+cycles for the 14-bit quotient. A ray without a surface passes without a
+division. The refined depth re-enters the pipeline at stage 0 ahead of new
+issues, once the result queue (4 entries) has room, and forms its result in
+stages 3 and 4. The result then enters the result queue, and in the same
+cycle the slot is freed and its ray credit counted for return.
+
+If the refinement queue is full when a ray ends, the ray is parked with its
+state unchanged. It is released when the queue takes an entry and repeats
+its last evaluation. Only the repeated evaluation counts as a step.
 
 Cycle schedules
 ---------------
@@ -293,15 +371,53 @@ loop is fixed in the logic and never with a wire cycle.
 
 A queue head that loses bank arbitration stays at the head, so probes of
 one cluster are answered in order. Each bank grants one row a cycle, round
-robin over the four queues and the insert unit. Every queue head that wants
-the granted bank and row is served by the same read. The bank takes no read
-in the cycle in which an insert writes it.
+robin over five requesters: the four queue heads and the insert unit. Every
+requester that wants the granted bank and row is served by the same read,
+the insert unit included. An insert therefore loses at most four grants in
+a row. The bank takes no grant for the edge on which an insert's write
+loads its address register.
 
-An insert is registered at the port on edge I0, hashed by I1, granted a
-bank read for I2, and the bank reads on I3. The merged bucket is loaded
-beside the bank on I4 and written on I5, two cycles after the read. A
-second insert to the same bank and row is not granted before the write, so
-it reads on I6 at the earliest and sees the merged bucket.
+Inserts
+~~~~~~~
+
+The hash takes an insert into its port register, then into an insert
+buffer of 3 entries, and hashes the buffer head into a staged register,
+from which it requests its bank. Without contention an insert taken on
+edge n goes through these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - register loaded
+   * - n
+     - port register (``insert_valid`` and ``insert_ready`` high)
+   * - n + 1
+     - insert buffer
+   * - n + 2
+     - staged register with the hashed index
+   * - n + 3
+     - bank address register for the read (the grant, edge g)
+   * - n + 4
+     - the SRAM reads the bucket
+   * - n + 5
+     - merged bucket and bank address register for the write
+   * - n + 6
+     - the SRAM writes the bucket, ``insert_overflow`` for a dropped insert
+
+Under contention the grant g comes later and every later edge moves with
+it. A probe granted on g shares the insert's read and one granted on g + 1
+reads before the write, so both see the old bucket. No read is granted on
+g + 2, and a probe granted on g + 3 or later sees the new bucket. A second
+insert to the same bank and row waits while the first is read and while
+the bank is held for its write, so it is granted on g + 3 at the earliest
+and merges into the new bucket.
+
+An insert whose key is in the bucket replaces that entry's pointer. A new
+key takes entry 0 if it is free, else entry 1. An insert into a full
+bucket is dropped, the bucket is written back unchanged, and
+``insert_overflow`` pulses for one cycle.
 
 Credit loop
 ~~~~~~~~~~~
@@ -329,8 +445,8 @@ entry keeps the cluster, the tag and the beat count.
 
 Each R beat is loaded into the top's port register, then into the fill bus
 register with ``fill_valid`` raised only for its cluster, then into the
-cluster's fill input register, from which it is written into two cache
-banks. ``fetch_axi_rready`` stays high, so the fill bus carries at
+cluster's fill input register and the routing register of its pipeline,
+from which it is written into two cache banks. ``fetch_axi_rready`` stays high, so the fill bus carries at
 most one beat a cycle for the whole design, and a block takes 32 cycles of
 it.
 
@@ -343,8 +459,8 @@ every cycle it deals the next tile to the lowest-numbered pipeline without
 an open tile, and it issues one ray, round robin, to a pipeline that has an
 open tile and a ray credit. The rays of a tile are issued in row-major
 order, and the tile closes after its 64th ray. Each pipeline grants 32 ray
-credits after reset and one more whenever it frees a slot. The direction
-takes ten stages and the ray port register one more.
+credits after reset and one more whenever it frees a slot. The ray
+generator has 11 stages, from the pixel issue to the ray port register.
 
 Results and the writer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -355,8 +471,10 @@ a cycle, against result credits. The writer keeps a queue of
 ``RESULT_CREDITS`` (8) results for each cluster, returns a credit when a
 result leaves it, and takes the heads round robin. Two stages form the
 address, and a four-entry buffer holds address and data until the AXI
-output stage is free. The writer keeps at most 16 writes outstanding and
-counts the write responses. The frame is done when that count reaches
+output stage is free. Every write is one beat, and its address and data
+are raised in the same cycle and each held until its own ready. The writer
+keeps at most 16 writes outstanding, and the fetch unit at most 16 read
+bursts, one for each ARID. The writer counts the write responses. The frame is done when that count reaches
 width x height.
 
 Configuration and status
@@ -365,92 +483,116 @@ Configuration and status
 The AHB-Lite registers live on ``fabric_clk`` and are themselves the held
 data of the configuration crossing. A start, or the end of a core reset,
 flips a request toggle. The core sees it through a two-stage synchronizer,
-loads its own copy of the whole configuration (443 bits) and, for a start,
+loads its own copy of the whole configuration (437 bits) and, for a start,
 starts the frame. Its receiver's state crosses back as the acknowledge. A
 write to CTRL or a configuration register waits with ``ahb_hreadyout`` low
 while a transfer is in flight, because the held data must not change. The
 core takes no start while it is busy, so its copy, and with it every
 ``cfg_`` port, changes only between frames.
 
-Status crosses back continuously: the core sends a snapshot of busy, the
+Status crosses back continuously. The core sends a snapshot of busy, the
 counters and its receiver's state, together with the events (frame done,
 fetch error, write error, insert overflow) collected since the last
-snapshot, and starts the next one as soon as that is acknowledged. The
-fabric side counts a start as busy until a snapshot taken after the start
-arrives. A sender's toggle and held data clear only while both resets are
-asserted, and a receiver in reset follows its synchronizer without a load,
-so a reset of one domain alone never creates a transfer.
+snapshot, and takes the next one in the cycle after the acknowledge
+arrives. The fabric side counts a start as busy until a snapshot taken after
+the start arrives, so a start that was lost in a core reset reads busy
+until the first snapshot after that reset.
+
+A sender's toggle and held data clear only while both resets are
+asserted, and a receiver in reset follows its synchronizer without a
+load, so a reset of one domain alone never creates a transfer. A snapshot
+that arrives during a fabric reset is absorbed, and its events set no
+sticky bit. The core's own copy of the configuration clears with the core
+reset and is sent again when the reset ends.
+
+The clock gates of the held data are the one exception to the rule that a
+gate is open while its domain is in reset. The gates of the configuration
+registers, of the fabric side's status copy and of the core's status
+snapshot open for a load or for their own clear, which is asserted only
+when both resets are. An open gate during a reset of one domain alone would
+load new data into registers that must keep their values through it.
 
 Resets
 ------
 
-Both reset pins are asynchronous and active low. Every register behind the
-reset synchronizers has a synchronous, active-low reset, because no ASAP7
-scan flop has an asynchronous one. Every clock gate is held open while its
-domain is in reset, so the reset reaches gated registers too. After
-power-up both resets must be asserted together. A reset of one domain
-alone assumes that the other has been reset once since power-up.
+Both reset pins are asynchronous and active low. Each is synchronized in
+two stages (``rce_reset_sync``) in every domain that uses it:
+``core_rst_n`` on ``core_clk``, ``fabric_rst_n`` on ``fabric_clk`` and on
+``core_clk``. Behind the synchronizers every register has a synchronous,
+active-low reset, because no ASAP7 scan flop has an asynchronous one, so
+both clocks must run while a reset is asserted. After power-up both resets
+must be asserted together. A reset of one domain alone assumes that the
+other has been reset once since power-up.
 
 Core reset
 ~~~~~~~~~~
 
-The core domain synchronizes ``core_rst_n`` in two stages. A reset of the
-core alone then drains the AXI ports, because the NoC and the fusion engine
-are not reset with it. In the first cycle of the drain ``insert_ready``
-drops and the top stops sending credits and rays. The fetch unit and the
-writer hold every raised VALID until its READY, raise nothing new, and take
-and drop every outstanding R beat and B response. Fill beats and results
-that arrive in the drain are dropped. The drain ends when nothing is
-outstanding, which depends on the NoC alone.
+The reset controller (``rce_reset_ctrl``) sees the pin two core edges
+after it is sampled low and then runs a drain and a hold.
 
-The internal reset then starts. It lasts at least 16 core cycles and until
-the synchronized pin is released, and reaches every core register through
-the same depth: one register in the reset controller and one at the input
-of each partition or top unit. If the fabric reset is seen while the core
-pin is asserted, in the drain too, the internal reset starts at once
-without a drain, because after power-up the outstanding counts are random
-and the NoC is being reset as well.
+In the first cycle of the drain, ``insert_ready`` drops and the top stops
+sending credits and rays. The fetch unit and the writer hold every raised
+VALID until its READY, raise nothing new, and take and drop every
+outstanding R beat and B response. The fetch unit drops its skid entry,
+which was never raised on the bus. Fill beats and results that arrive in
+the drain are dropped. Because every write is one beat whose address and
+data are raised together, no accepted address ever waits for its data, so
+the drain never has to send a beat with WSTRB zero. The drain ends when
+both AXI masters report nothing outstanding, which depends on the NoC
+alone.
 
-After the internal reset the hash clears all 256 rows of its eight banks
-in parallel, then grants its probe credits and raises ``insert_ready``. The
-core keeps no hash entry across a reset. The fabric side sees the internal
-core reset through its own two-stage synchronizer and, once it ends, sends
-the complete configuration again, without a start. A start written in the
-core reset is lost.
+The hold is the internal reset. It lasts at least 16 core cycles and until
+the synchronized pin is released. One register in the controller and one
+at the input of each partition and top unit carry it, so every core
+register enters and leaves reset in the same cycle. If the fabric reset is
+seen on the core side while the core pin is asserted, in the drain too,
+the hold starts at once without a drain, because after power-up the
+outstanding counts are random and the NoC is being reset as well.
+
+After the hold, the hash clears all 256 rows of its eight banks in
+parallel, then raises ``insert_ready`` and grants its 6 probe credits, one
+a cycle. The clusters grant their ray credits and the top its fetch and
+result credits one a cycle on each link, starting within two cycles after
+the reset. The hash keeps no entry across a reset. The fabric side sees the
+hold through its own synchronizer and, once the hold ends, sends the whole
+configuration again without a start.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 18 18
+   :widths: 60 14 14
 
    * - step of a core reset
      - core cycles
      - ns
-   * - pin to the reset controller (two stages) and into the drain
-     - 3
-     - 2.1
-   * - drain
-     - NoC
-     - NoC
-   * - internal reset, at least
-     - 16
-     - 11.3
-   * - pin release to the partitions leaving reset
-     - 5
-     - 3.5
-   * - bucket clear
-     - 256
-     - 181.5
-   * - clear done to ``insert_ready`` and the first probe credit
+   * - pin sampled low to the reset controller (two stages)
      - 2
      - 1.4
-   * - ray credits (32, one a cycle), in parallel with the clear
+   * - drain, from the next cycle
+     - NoC
+     - NoC
+   * - hold, at least
+     - 16
+     - 11.3
+   * - pin sampled high to the last reset cycle of every core register
+     - 5
+     - 3.5
+   * - release of the hash's ``core_rst_n`` to ``insert_ready`` and the
+       first probe credit, of which 256 cycles clear the buckets
+     - 259
+     - 183.6
+   * - first sample of the released pin to ``insert_ready`` at the top
+     - 263
+     - 186.5
+   * - ray credits, 32 for each pipeline, during the bucket clear
      - 32
      - 22.7
 
-The 16 cycles cover the distribution stages and the opening of every clock
-gate, and last 11.3 ns, which is 4.5 fabric cycles. The fabric side's
-two-stage synchronizer therefore always sees the internal reset, however
-short the pin was.
+In test mode the reset synchronizers pass their pins straight through,
+so the fabric registers take ``fabric_rst_n`` directly. The core reset
+still runs through the reset controller: a core pin asserted alone starts
+the drain, the hold lasts at least 16 cycles, and the partitions and top
+units see it through the same two register stages. The fabric side's view
+of the core reset then comes straight from the controller's register.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -458,45 +600,84 @@ Fabric reset
 A fabric reset alone clears CTRL.irq_enable, the sticky STATUS bits, the
 interrupt and the bus interface. The configuration registers and the status
 copies keep their values, so they still agree with the core. A frame in
-flight goes on to its end and sets frame_done, unless it ends while the
+flight goes on to its end, and sets frame_done unless it ends while the
 fabric reset is asserted. You need not write the configuration again.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A pin must be low across at least one rising edge of each clock that has to
-see it, with setup and hold met. Three cycles of the slower clock that must
-see it leave margin for the edge at either end.
+A synchronizer sees a pin that is sampled low by at least one clean edge.
+A pin held low for three cycles of a clock gives its synchronizer at least
+two edges with setup and hold met, so one late-resolving sample does no
+harm.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 24 22 54
 
    * - reset
      - pin low at least
      - what must see it
    * - core alone
-     - 3 core cycles, 2.13 ns
-     - the core synchronizer. The drain and the 16-cycle internal reset are
-       added by the reset controller, and the fabric side sees the internal
-       reset.
+     - 3 core cycles, 2.2 ns
+     - The core synchronizer. The reset controller adds the drain and the
+       hold, and the hold (4.5 fabric cycles) is long enough for the
+       fabric side's synchronizer.
    * - fabric alone
      - 3 fabric cycles, 7.5 ns
-     - the fabric synchronizer and one edge to apply it.
-   * - both, power-up
-     - both together for 3 fabric cycles, 7.5 ns (11 core cycles)
-     - both synchronizers in both domains, so the core sees both asserted
-       and skips the drain. Both clocks must run.
-
-The hash partition on its own needs its ``core_rst_n`` low for one core
-edge, because it registers the reset once and every register behind that
-has a synchronous reset.
+     - The fabric synchronizer. No transfer depends on it, because a
+       receiver in reset only follows its synchronizer.
+   * - both, at power-up
+     - both together for 20 ns (8 fabric cycles, 29 core cycles)
+     - The clear of the held data, which needs the fabric pin and the
+       internal core reset in the same fabric cycle. The core side takes up
+       to 6 core cycles (4.3 ns) from the pins to the register that the
+       fabric side synchronizes: 3 to synchronize, 1 to enter the hold and
+       2 register stages. The fabric synchronizer adds 3 fabric cycles
+       (7.5 ns), and the fabric pin must still be sampled low one fabric
+       cycle later (2.5 ns). That is 14.3 ns, and 20 ns leaves two fabric
+       cycles of margin.
+   * - a partition alone
+     - 2 core cycles, 1.4 ns
+     - The partition's own input register of ``core_rst_n``. The hash's
+       input port registers have no reset, so a second cycle flushes a
+       probe loaded in the first. Its senders must be in reset in the same
+       cycles, as they are in the top.
 
 Floorplan and clocking
 ----------------------
 
 Sizes
 ~~~~~
+
+The requirements estimate 64,000 cells for a cluster, 48,000 for the hash
+and 28,000 for the top. The first synthesis of each level at the SS corner
+gave the counts below. They come from quick synthesis runs of the RTL
+before any layout, so they are estimates. Nothing was added to the design
+to reach a size and nothing was cut to avoid one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - first synthesis
+   * - cluster, PIPES = 2
+     - 64,000
+     - 59,152
+   * - cluster, PIPES = 1
+     -
+     - 31,188
+   * - hash
+     - 48,000
+     - 17,261
+   * - top logic
+     - 28,000
+     - 38,605
+
+The hash is about 36% of its estimate. A quick run with settings for speed
+gave 18,043 cells, so the hash is planned at 17,000 to 20,000 cells and the
+top at about 39,000.
 
 The cell area is estimated at 0.16 um2 a cell with scan. A
 ``fakeram_256x128`` is 16.72 x 84.0 um (1,404.5 um2), a
@@ -513,43 +694,44 @@ The cell area is estimated at 0.16 um2 a cell with scan. A
      - core area um2
      - size um
    * - cluster
-     - 64,000
-     - 10,240
+     - 59,152
+     - 9,464
      - 11,849 (8 + 6 macros)
      - 62%
-     - 35,630
-     - 216 x 165 at 62%, planned 222 x 165
+     - 34,380
+     - 208 x 165
    * - hash
-     - 48,000
-     - 7,680
+     - 17,261
+     - 2,762
      - 11,236 (8 macros)
      - 63%
-     - 30,030
-     - 88 x 342
+     - 22,220
+     - 65 x 342
    * - top logic
-     - 28,000
-     - 4,480
+     - 38,605
+     - 6,177
      - none
      -
      -
-     - north strip 26, south strip 20 high
+     - in the two strips
 
 The hash's eight banks stand as two columns of four, back to back, with
 their pins facing the logic on either side. The banks of a column abut
 vertically, with 3 um clear at each end and no core ring, which sets the
-hash height to 4 x 84.0 + 2 x 3 = 342 um and its width to 30,030 / 342 =
-88 um. Two clusters and a 12 um channel match that height, so a cluster is
+hash height to 4 x 84.0 + 2 x 3 = 342 um and its width to 22,220 / 342 =
+65 um. Two clusters and a 12 um channel match that height, so a cluster is
 (342 - 12) / 2 = 165 um tall and its eight banks stand in one row
 (134 um).
 
 The die is two clusters, two 12 um channels and the hash wide, and the hash
-and both strips high. At exactly 62% the clusters are 216 um wide and the
-die is 544 x 388 um, an aspect of 1.40, on the lower limit. The plan
-therefore takes 222 um, the width at 62% for a cell area 3% above the
-estimate, which gives 556 x 388 um and an aspect of 1.43. The first
-synthesis sets the real widths at the starting utilizations. If that gives
-an aspect below 1.4, the strips are made lower, since the top's own logic
-fills under a fifth of them, and the utilization is not lowered.
+and both strips high. At the starting utilizations it is 2 x 208 + 2 x 12
++ 65 = 505 um wide. With the planned strips of 26 and 20 um it would be
+388 um high, an aspect of 1.30, below the limit of 1.4. The strips are
+therefore made lower and the utilization is not lowered: at 1.4 the die is
+505 x 361 um, which leaves 19 um of height for both strips, and the top's
+6,177 um2 of cells fill them to about 64%. These sizes rest on the
+estimated cell area and the quick synthesis counts, and the floorplan
+sets the final outline from the synthesized netlists.
 
 Probe wires
 ~~~~~~~~~~~
@@ -558,7 +740,7 @@ The hash sits in the middle column, so every probe wire crosses one 12 um
 channel. The cluster's probe pins are on its east edge (u_cluster1 and
 u_cluster3 are mirrored about the y axis) and face the hash's pins at the
 same height. With the port registers within 20 um of their pins on the
-cluster side and within the 27 um logic column on the hash side, a probe
+cluster side and within the 16 um logic column on the hash side, a probe
 wire is under 60 um from register to register. The cycle less uncertainty
 is 688 ps. Each partition gets 400 ps as the input or output delay of its
 probe ports, so its own part of a port path, clock-to-output or setup
@@ -601,10 +783,11 @@ lengths come from the scan stitching after the first placement.
 Pipelines per cluster
 ---------------------
 
-PIPES is 2, as planned, until the first synthesis gives the cell counts. It
-is then set to the value, 1 or 2, that brings the whole design nearest to
-330,000 cells and 64 SRAMs without any level above 110,000 synthesized
-cells.
+PIPES stays 2. With the first synthesis counts the design has
+4 x 59,152 + 17,261 + 38,605 = 292,474 cells and 64 SRAMs, which is the
+nearest to the requirements' 330,000 cells and 64 SRAMs. With PIPES = 1
+it would have about 180,000 cells and 36 SRAMs. No level exceeds 110,000
+synthesized cells at either value.
 
 Verification
 ------------
@@ -613,20 +796,61 @@ The reference model (``model/rce_ref.py``) is bit-exact with the RTL for
 ray generation, marching, results, the hash index and the bucket rules,
 with the late change as an option. ``model/make_cases.py`` writes the test
 cases into ``tests/cases``, and ``model/test_ref.py`` checks the model
-itself. Two Murphi models check the protocols at the smallest sizes at
-which requests collide: ``model/probe_fill.m`` the messages between
-pipeline, hash and fetch unit with ray replay, the insert read-modify-write
-and the frame flush, and ``model/tag_table.m`` the tag table with
-allocation, pinning, the holder's reservation, fill and eviction. Each has
-switches that turn a fix off, and each of these bad inputs must fail. A
-``make model`` target to run them is planned.
+itself.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the protocols at the smallest sizes at which
+requests collide, and ``make model`` runs them: ``model/probe_fill.m`` the
+messages between pipeline, hash and fetch unit with ray replay, the insert
+read-modify-write and the frame flush, and ``model/tag_table.m`` the tag
+table with allocation, pinning, reservation, fill and eviction.
+``model/README.rst`` gives their sizes, checks and results. Each has
+switches that turn a fix off, and each of these bad inputs fails.
+
+The models required these rules, all of which the RTL keeps:
+
+* Only one ray reserves the blocks filled for it. When every waiting ray
+  reserved, three rays held all four slots and the miss unit found no
+  victim.
+* A ray whose lookup meets a completion in the same cycle goes straight
+  back to ready. Without this the ray waited for an event that had
+  already happened.
+* The victim search skips a slot that the lookup of the same cycle pins.
+* Every pipeline empties its tag table at each frame start.
+* An insert waits for the write of an earlier insert to the same bucket.
+* Probe responses of one cluster keep the order of the probes.
+
+The tag-table model checks a different holder rule from the one built.
+In the model the holder is the oldest ray, in order of arrival, that has
+missed for its current sample, the miss unit takes the miss of any ray
+when it is idle, and only blocks filled for a key that the holder waits on
+are reserved. The RTL takes only the holder's misses while there is a
+holder and reserves every block filled during the holding (see
+`Tag table`_). The two rules agree when one ray misses at a time and
+differ when several rays wait, so the model's deadlock result does not
+cover the built rule. The argument for the built rule is given in the tag
+table section. It has not been model-checked.
+
+The models check safety and deadlock, and that the last frame can end from
+every reachable state. They do not check fair-path liveness, so a livelock
+that only unlucky fill timing sustains goes unseen. The message model with
+three inserts, in which a full bucket drops one, passes its safety checks
+but its liveness proof does not end within five minutes, so that run is
+left out of ``make model`` and the drop is covered by the hash bench alone.
+
+Testbenches
+~~~~~~~~~~~
 
 The hash has its own bench (``tb/rce_hash_tb.sv``). The top bench
 (``tb/rce_top_tb.sv``) is written from this specification and the
 interface page by an engineer other than the RTL's author. It checks every
 AXI write against the model, the two-cycle pass-through in every run, and
 each reset. The runs are listed in ``designs/rce_hash.json`` and
-``designs/rce_top.json``.
+``designs/rce_top.json``, and ``designs/rce_cluster.json`` runs the top
+bench on the cluster (``workload``, ``cases`` with ``block_faces`` and
+``random_scene``, and ``reset_core``).
 
 .. list-table::
    :header-rows: 1
@@ -673,10 +897,11 @@ each reset. The runs are listed in ``designs/rce_hash.json`` and
        status transfer
 
 The cases ``volume_edge`` and ``wide_angle`` exist in ``tests/cases`` and
-have no run yet. The project's own scripts for a scan shift simulation
-through every chain, a short four-state simulation in which no control
-output is unknown after reset, and flat timing across the levels are
-planned.
+have no run yet. The project's own checks (``tests/README.rst``) are a
+four-state simulation of each level in which no control output is unknown
+after reset (``make reset-x``), a scan shift simulation through every chain
+(``make scan-shift``) and the SLVT share (``make slvt``). Flat timing
+across the levels is planned.
 
 The workload run prints ``FIGURE steps_per_kcycle N``. N is the lowest over
 the eight pipelines of PERF_STEPS x 1000 / PERF_CYCLES, counted in window
@@ -695,10 +920,10 @@ After sign-off the index becomes
 ``rce_hash_index``, where it folds into the XOR of the z product and adds
 no logic level. It is applied as an ECO on the signed-off hash database:
 the RTL change is a patch in ``eco/`` applied to a copy, and the netlist
-change is
-made with the spare cells (XOR2, NAND2, inverters and flops, inputs tied)
-that the hash floorplan places near that unit after global placement.
-Outline, pins, macros, the clusters and the top stay unchanged, and new or
-changed cells stay under 3% of the hash's instances (about 1,440 at the
-planned 48,000). The ECO has its own sign-off configuration with the same
+change is made with the spare cells (XOR2, NAND2, inverters and flops,
+inputs tied) that the hash floorplan places near that unit after global
+placement. Outline, pins, macros, the clusters and the top stay unchanged,
+and new or changed cells stay under 3% of the hash's instances (about 520
+at the 17,261 cells of the first synthesis, an estimate until the hash is
+signed off). The ECO has its own sign-off configuration with the same
 limits, and flat timing is run again.
