@@ -1,0 +1,93 @@
+# Raycaster top level, functional mode
+
+# Core and fabric clocks
+create_clock -name core_clk -period 709 [get_ports core_clk]
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Hold scan and clock-gate bypass off in functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads outside the die
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk}]
+set_load 10 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# AXI4 masters to the accelerator NoC
+set axi_inputs [get_ports {fetch_axi_arready fetch_axi_rvalid fetch_axi_rid* fetch_axi_rdata* fetch_axi_rresp* fetch_axi_rlast
+  out_axi_awready out_axi_wready out_axi_bvalid out_axi_bid* out_axi_bresp*}]
+set_input_delay {*}$core -max 320 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set axi_outputs [get_ports {fetch_axi_arvalid fetch_axi_arid* fetch_axi_araddr* fetch_axi_arlen* fetch_axi_arsize*
+  fetch_axi_arburst* fetch_axi_rready out_axi_awvalid out_axi_awid* out_axi_awaddr* out_axi_awlen* out_axi_awsize*
+  out_axi_awburst* out_axi_wvalid out_axi_wdata* out_axi_wstrb* out_axi_wlast out_axi_bready}]
+set_output_delay {*}$core -max 320 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# Insert port from the fusion engine
+set_input_delay {*}$core -max 285 [get_ports {insert_valid insert_data*}]
+set_input_delay {*}$core -min 0 [get_ports {insert_valid insert_data*}]
+set_output_delay {*}$core -max 285 [get_ports insert_ready]
+set_output_delay {*}$core -min 0 [get_ports insert_ready]
+
+# Keyframe pass-through
+set_input_delay {*}$core -max 355 [get_ports keyframe_in_*]
+set_input_delay {*}$core -min 0 [get_ports keyframe_in_*]
+set_output_delay {*}$core -max 355 [get_ports keyframe_out_*]
+set_output_delay {*}$core -min 0 [get_ports keyframe_out_*]
+
+# AHB-Lite slave and interrupt
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$fabric -max 1000 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
+set_output_delay {*}$fabric -max 1000 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Scan ports carry no functional data. The last two chains are on the
+# fabric clock.
+set chains [llength [get_ports scan_in*]]
+set core_scan {}
+set fabric_scan {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain < $chains - 2} {
+    lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend fabric_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core -max 300 [get_ports [lsearch -all -inline $core_scan scan_in*]]
+set_input_delay {*}$core -min 0 [get_ports [lsearch -all -inline $core_scan scan_in*]]
+set_output_delay {*}$core -max 300 [get_ports [lsearch -all -inline $core_scan scan_out*]]
+set_output_delay {*}$core -min 0 [get_ports [lsearch -all -inline $core_scan scan_out*]]
+set_input_delay {*}$fabric -max 300 [get_ports [lsearch -all -inline $fabric_scan scan_in*]]
+set_input_delay {*}$fabric -min 0 [get_ports [lsearch -all -inline $fabric_scan scan_in*]]
+set_output_delay {*}$fabric -max 300 [get_ports [lsearch -all -inline $fabric_scan scan_out*]]
+set_output_delay {*}$fabric -min 0 [get_ports [lsearch -all -inline $fabric_scan scan_out*]]
+
+# The reset pins are asynchronous and meet only their synchronizers. Bound
+# them by one core period and leave out hold.
+set_max_delay 709 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# Configuration, status and counters cross between the clocks as held data
+# behind a synchronized toggle. Bound every crossing by one core period, the
+# shorter of the two, so that the data settles before the toggle can load it.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

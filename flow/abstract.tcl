@@ -1,0 +1,39 @@
+# Partition abstract from the placed layout
+
+set level $::env(LEVEL)
+set out_dir $::env(ABSTRACT_DIR)
+set corner $::env(ABSTRACT_CORNER)
+file mkdir $out_dir
+
+# Read one corner only, so that the model carries that corner's delays
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tag [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {L R SL} {
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+foreach lib {fakeram_256x128 fakeregfile_32x46} {
+  read_liberty $lib_dir/$lib.lib
+}
+read_db $::env(DATABASE)
+
+# Leave out the port drivers, which the model would count into every arc
+set sdc [open constraints/$level.func.sdc]
+set text [read $sdc]
+close $sdc
+set model_sdc $out_dir/$level.model.sdc
+set copy [open $model_sdc w]
+foreach line [split $text \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $copy $line
+  }
+}
+close $copy
+read_sdc $model_sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
+puts "abstract: $out_dir/$level.lef and ${level}_$corner.lib"

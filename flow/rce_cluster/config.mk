@@ -1,0 +1,18 @@
+# Cluster partition
+
+export DESIGN_NAME = rce_cluster
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/rce_cluster.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rce_cluster.func.sdc
+export ADDITIONAL_LEFS = $(RAM_VIEWS) $(RF_VIEWS)
+export ADDITIONAL_LIBS = $(RAM_LIBS) $(RF_LIBS)
+
+# Outline: 612 rows (165.24 um) to stand beside half the hash, and the width
+# that gives 62% utilization at the floorplan
+export DIE_AREA = 0 0 207.954 165.24
+export CORE_AREA = 0 0 207.954 165.24
+
+# Partitions route M1 to M6 and carry their grid up to M6
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl

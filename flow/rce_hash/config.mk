@@ -1,0 +1,18 @@
+# Hash partition
+
+export DESIGN_NAME = rce_hash
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/rce_hash.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rce_hash.func.sdc
+export ADDITIONAL_LEFS = $(RAM_VIEWS)
+export ADDITIONAL_LIBS = $(RAM_LIBS)
+
+# Outline: eight banks as two columns of four, 336 um, with about 3 um clear
+# above and below, and the width that gives 63% utilization at the floorplan
+export DIE_AREA = 0 0 66.312 342.36
+export CORE_AREA = 0 0 66.312 342.36
+
+# Partitions route M1 to M6 and carry their grid up to M6
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
