@@ -71,8 +71,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload +seed=1",
-      "+test=cases +case=block_faces,random_scene +seed=3",
-      "+test=reset_core +case=plane +seed=7"
+      "+test=cases +case=plane,oblique_thin_wall,smallest_positive +seed=2",
+      "+test=cases +case=entry_surface,block_faces,corner_partial +seed=3",
+      "+test=cases +case=frames,hash_buckets,x_corridor +seed=4 +reinsert=1",
+      "+test=cases +case=random_scene,volume_edge,wide_angle +seed=5 +reinsert=1",
+      "+test=axi +case=plane +seed=6",
+      "+test=reset_core +case=plane +seed=7",
+      "+test=reset_fabric +case=plane +seed=8",
+      "+test=reset_both +case=plane +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_sweep +case=reset_tile +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=cases +case=corner_pressure,unallocated_insert +dram=70,40,200,40 +seed=11",
+      "+test=fill_sweep +case=lookup_race +seed=12"
     ],
     "instance": "dut.u_cluster0"
   },
@@ -83,7 +92,13 @@
     "fakeregfile_32x46"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/rce_cluster/config.mk",
+    "sdc": [
+      "constraints/rce_cluster.func.sdc",
+      "constraints/rce_cluster.shift.sdc"
+    ]
+  },
   "goal": {
     "figure": null,
     "claimed": null

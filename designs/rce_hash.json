@@ -45,7 +45,8 @@
       "+test=inserts +seed=5",
       "+test=random +seed=6",
       "+test=random +seed=7",
-      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=rotation +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
@@ -54,7 +55,13 @@
     "fakeram_256x128"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/rce_hash/config.mk",
+    "sdc": [
+      "constraints/rce_hash.func.sdc",
+      "constraints/rce_hash.shift.sdc"
+    ]
+  },
   "goal": {
     "figure": null,
     "claimed": null

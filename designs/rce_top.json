@@ -82,25 +82,35 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload +seed=1",
-      "+test=cases +case=plane,oblique_thin_wall +seed=2",
-      "+test=cases +case=entry_surface,block_faces +seed=3",
-      "+test=cases +case=frames,hash_buckets +seed=4",
-      "+test=cases +case=random_scene +seed=5",
+      "+test=cases +case=plane,oblique_thin_wall,smallest_positive +seed=2",
+      "+test=cases +case=entry_surface,block_faces,corner_partial +seed=3",
+      "+test=cases +case=frames,hash_buckets,x_corridor +seed=4 +reinsert=1",
+      "+test=cases +case=random_scene,volume_edge,wide_angle +seed=5 +reinsert=1",
       "+test=axi +case=plane +seed=6",
       "+test=reset_core +case=plane +seed=7",
       "+test=reset_fabric +case=plane +seed=8",
       "+test=reset_both +case=plane +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_sweep +case=plane +seed=10"
+      "+test=reset_sweep +case=reset_tile +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=cases +case=corner_pressure,unallocated_insert +dram=70,40,200,40 +seed=11",
+      "+test=fill_sweep +case=lookup_race +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rce_ref.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "rce_cluster",
+    "rce_hash"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/rce_top/config.mk",
+    "sdc": [
+      "constraints/rce_top.func.sdc",
+      "constraints/rce_top.shift.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_steps_per_kcycle",
     "claimed": null

@@ -625,6 +625,248 @@ def case_wide_angle(eco):
     return case
 
 
+def corner_groups(config, volume, ray):
+    """The eight-block groups of a ray's samples that sit on a block corner."""
+    march = ref.march_ray(config, volume, ray.direction, ray.inv_norm, trace=True)
+    groups = []
+    for t, position, centre, kind, f, delta in march.trace:
+        if kind not in ("sample", "surface"):
+            continue
+        voxel = [p >> 8 for p in position]
+        if all(c & 7 == 7 for c in voxel):
+            group = frozenset(((voxel[0] + dx) >> 3, (voxel[1] + dy) >> 3, (voxel[2] + dz) >> 3)
+                              for dz in (0, 1) for dy in (0, 1) for dx in (0, 1))
+            if group not in groups:
+                groups.append(group)
+    return groups
+
+
+def case_corner_pressure(eco):
+    case = Case("corner_pressure", "three rays of one tile on eight-block corners, 24 blocks against 16 slots", eco)
+    trunc = 4
+    wall = plane((0, 0, 93.3), (0.02, -0.03, -1))
+
+    # The second tile of the 16-pixel row, and so pipeline 1, takes the rays
+    # that were searched for. Short truncation steps through a slab of
+    # allocated blocks make the rays sample block corners.
+    config = base_config(**camera(16, 8, 16, 16, cx=12), origin=(q8(-3.25), q8(-3), 0), t_near=q8(60), t_far=q8(140),
+                         trunc_step=q8(0.75), trunc_value=trunc * VOXEL_UNIT)
+    slab_blocks = [(x, y, z) for z in range(9, 12) for y in range(-5, 5) for x in range(-5, 5)]
+    blocks = visible(config, wall, slab_blocks)
+    case.allocate(wall, blocks, trunc * VOXEL_UNIT)
+    case.check_register(ref.REG_INSERT_DROPS)
+    case.configure(config)
+    frame = case.run_frame()
+
+    # find three rays with disjoint corner groups of allocated blocks
+    groups = []
+    for ray in frame.rays:
+        for group in corner_groups(config, frame.volume, ray):
+            if all(frame.volume.allocated(block) for block in group):
+                groups.append(((ray.u, ray.v), group))
+    chosen = None
+    for first in range(len(groups)):
+        for second in range(first + 1, len(groups)):
+            for third in range(second + 1, len(groups)):
+                picks = [groups[first], groups[second], groups[third]]
+                pixels = {pick[0] for pick in picks if pick[0][0] >= 8}
+                blocks_needed = set().union(*(pick[1] for pick in picks))
+                if len(pixels) == 3 and len(blocks_needed) == 24:
+                    chosen = picks
+                    break
+            if chosen:
+                break
+        if chosen:
+            break
+    assert chosen, "no three rays with disjoint eight-block corners"
+    print(f"  corner rays {[pick[0] for pick in chosen]}, {len(groups)} corner samples, "
+          f"{len(blocks)} blocks allocated")
+    return case
+
+
+def case_lookup_race(eco):
+    case = Case("lookup_race", "two tiles of narrow rays that share 16 blocks each, for lookups against hits and fills", eco)
+    trunc = 4
+    offset = (11, -7, 0)
+    wall = shifted(union(plane((0, 0, 52.6), (0.1, 0.08, -1)), sphere((5, 0, 42), 6)), offset)
+
+    # A narrow field of view, so many rays look up each block in a few
+    # cycles, and exactly 16 blocks a tile, so that every slot of the two
+    # pipelines fills and none is evicted.
+    config = base_config(**camera(16, 8, 32, 32), origin=tuple(q8(8 * c) for c in offset),
+                         t_near=q8(12), t_far=q8(120),
+                         trunc_step=q8(1.5), trunc_value=trunc * VOXEL_UNIT)
+    placed = wall_case(case, wall, moved_block((-4, -3, 3), offset), moved_block((3, 2, 8), offset), trunc, config)
+    frame = case.run_frame()
+    figures = case.figures[-1]
+    shared = {}
+    for march in frame.marches:
+        for block in march.blocks:
+            shared[block] = shared.get(block, 0) + 1
+    assert figures["cached"] == [16, 16] and max(shared[block] for block in placed) >= 16
+    print(f"  {len(placed)} blocks, up to {max(shared[block] for block in placed)} rays on one allocated block")
+    return case
+
+def case_unallocated_insert(eco):
+    case = Case("unallocated_insert", "a frame through unallocated block K, K inserted, the next frames read K", eco)
+    trunc = 4
+    offset = (-23, 17, 0)
+    wall = shifted(plane((0, 0, 60.2), (-0.05, 0.04, -1)), offset)
+    config = base_config(**camera(8, 8, 12, 12), origin=tuple(q8(8 * c) for c in offset),
+                         t_near=q8(8), t_far=q8(160),
+                         trunc_step=q8(trunc), trunc_value=trunc * VOXEL_UNIT)
+
+    # block K lies in front of the wall on the central rays, loaded but not inserted
+    block_k = moved_block((0, 0, 4), offset)
+    cube = shifted(box((3.5, 3.5, 36), (3, 3, 2.5)), offset)
+    pointer_k = case.pointer()
+    case.preload(pointer_k, block_voxels(cube, block_k, trunc * VOXEL_UNIT))
+    wall_case(case, wall, moved_block((-4, -4, 5), offset), moved_block((3, 3, 9), offset), trunc, config)
+    first = case.run_frame()
+    through = [p for p, march in enumerate(first.marches) if block_k in march.blocks]
+    assert through and not first.volume.allocated(block_k)
+
+    # insert K between frames, then run two frames that must read it
+    case.insert(block_k, pointer_k)
+    second = case.run_frame()
+    case.run_frame()
+    case.check_register(ref.REG_FRAMES_DONE)
+    changed = [p for p in through if first.results[p] != second.results[p]]
+    print(f"  {len(through)} rays pass through K unallocated, {len(changed)} change once it is inserted")
+    assert changed
+    return case
+
+
+def case_reset_tile(eco):
+    case = Case("reset_tile", "one tile with rays that end at once, then the same tile on a wall", eco)
+    trunc = 4
+    offset = (5, 9, 0)
+    wall = shifted(plane((0, 0, 30.5), (0.04, -0.06, -1)), offset)
+
+    # frame 0 ends every ray on its first step, with t_far short of t_near,
+    # so it needs no probe and no fetch
+    config = base_config(**camera(8, 8, 32, 32), origin=tuple(q8(8 * c) for c in offset),
+                         t_near=q8(27), t_far=q8(26),
+                         trunc_step=q8(1.5), trunc_value=trunc * VOXEL_UNIT)
+    seen = base_config(**{**vars(config), "t_far": q8(60)})
+    band = band_blocks(wall, moved_block((-2, -2, 2), offset), moved_block((1, 1, 5), offset), trunc + 2)
+    case.allocate(wall, visible(seen, wall, band), trunc * VOXEL_UNIT)
+    case.configure(config)
+    empty = case.run_frame()
+    assert all(march.steps == 1 and not march.blocks for march in empty.marches)
+
+    config.t_far = q8(60)
+    case.system.ahb_write(ref.REG_T_FAR, config.t_far)
+    case.op(ref.OP_AHB_WRITE, ref.REG_T_FAR, config.t_far)
+    frame = case.run_frame()
+    assert all(march.t_surface is not None for march in frame.marches)
+    return case
+
+
+def case_smallest_positive(eco):
+    case = Case("smallest_positive", "voxel layers at +1 and at 0 in front of a surface, met from outside and inside", eco)
+    trunc = 4
+    offset = (-14, 22, 0)
+
+    # three voxel layers at +1 (1/256 voxel), three at 0, solid behind
+    layer = 49
+    def field(p):
+        z = p[2]
+        if z < layer:
+            return trunc
+        if z <= layer + 2:
+            return 1 / VOXEL_UNIT
+        if z <= layer + 5:
+            return 0
+        return -trunc
+    scene = shifted(field, offset)
+    config = base_config(**camera(8, 8, 32, 32), origin=tuple(q8(8 * c) for c in offset),
+                         t_near=q8(20), t_far=q8(90),
+                         trunc_step=q8(1.5), trunc_value=trunc * VOXEL_UNIT)
+    wall_case(case, scene, moved_block((-1, -1, 5), offset), moved_block((0, 0, 7), offset), trunc, config)
+    outside = case.run_frame()
+
+    # from outside, the surface follows a sample of exactly +1
+    after_one = 0
+    for ray in outside.rays:
+        march = ref.march_ray(config, outside.volume, ray.direction, ray.inv_norm, trace=True)
+        values = [entry[4] for entry in march.trace if entry[3] in ("sample", "surface")]
+        after_one += len(values) >= 2 and values[-2] == 1 and values[-1] <= 0
+    assert after_one > 0
+
+    # from inside the zero layer, zero never counts as positive
+    config.t_near = q8(layer + 3.5)
+    case.system.ahb_write(ref.REG_T_NEAR, config.t_near)
+    case.op(ref.OP_AHB_WRITE, ref.REG_T_NEAR, config.t_near)
+    inside = case.run_frame()
+    starting_at_zero = 0
+    for ray in inside.rays:
+        march = ref.march_ray(config, inside.volume, ray.direction, ray.inv_norm, trace=True)
+        values = [entry[4] for entry in march.trace if entry[3] in ("sample", "surface")]
+        starting_at_zero += len(values) >= 2 and values[0] == 0 and march.t_surface is None
+    print(f"  rays with a surface after a sample of +1: {after_one}, rays that start at 0 and find none: "
+          f"{starting_at_zero} of {len(inside.rays)}")
+    assert starting_at_zero > 0
+    return case
+
+def case_corner_partial(eco):
+    case = Case("corner_partial", "surfaces on block corners whose +x neighbour alone is allocated", eco)
+    trunc = 4
+    wall = plane((0, 0, 55.2), (-0.1, 0.05, -1))
+
+    # Only blocks with z = 6 and even y are allocated, so at a corner sample
+    # the +x block is read in a second cycle for one bank and the other three
+    # +x blocks read as unallocated.
+    # The second tile of the 16-pixel row sees the rays that were searched
+    # for, so that both pipelines of the first cluster take part.
+    config = base_config(**camera(16, 8, 16, 16, cx=12), origin=(q8(6.5), q8(2), 0), t_near=q8(30), t_far=q8(120),
+                         trunc_step=q8(0.5), trunc_value=trunc * VOXEL_UNIT)
+    lattice = [(x, y, 6) for y in range(-4, 5, 2) for x in range(-4, 5)]
+    blocks = visible(config, wall, lattice)
+    case.allocate(wall, blocks, trunc * VOXEL_UNIT)
+    case.check_register(ref.REG_INSERT_DROPS)
+    case.configure(config)
+    frame = case.run_frame()
+
+    # count corner samples at the surface step or just before it
+    partial = 0
+    for ray in frame.rays:
+        trace = ref.march_ray(config, frame.volume, ray.direction, ray.inv_norm, trace=True).trace
+        for index, (t, position, centre, kind, f, delta) in enumerate(trace):
+            voxel = [p >> 8 for p in position]
+            if kind not in ("sample", "surface") or not all(c & 7 == 7 for c in voxel):
+                continue
+            at_surface = kind == "surface" or (index + 1 < len(trace) and trace[index + 1][3] == "surface")
+            partial += at_surface and frame.volume.allocated((centre[0] + 1, centre[1], centre[2]))
+    print(f"  corner samples at a surface with only the +x neighbour allocated: {partial}, {len(blocks)} blocks")
+    assert partial > 0
+    return case
+
+def case_x_corridor(eco):
+    case = Case("x_corridor", "rays along +x through a row of 16 allocated blocks to a stepped wall", eco)
+    trunc = 4
+
+    # The camera looks along +x down a row of 16 blocks, and each of the two
+    # pipelines fills its 16 slots with them in row order. The first rays
+    # of a tile (y below 3.5) reach the wall at x = 126, while the later
+    # ones (y above 3.5) start after the first have ended, cross each x face
+    # again and need the blocks up to the wall at x = 92.
+    def wall(p):
+        return (126 if p[1] < 3.5 else 92) - p[0]
+
+    config = base_config(**camera(16, 8, 128, 128, cx=8), rotation=rotation_q14([[0, 0, 1], [0, 1, 0], [-1, 0, 0]]),
+                         origin=(q8(1.4), q8(3.5), q8(3.5)), t_near=q8(0.5), t_far=q8(140),
+                         trunc_step=q8(1), trunc_value=trunc * VOXEL_UNIT)
+    row = [(x, 0, 0) for x in range(16)]
+    case.allocate(wall, row, trunc * VOXEL_UNIT)
+    case.check_register(ref.REG_INSERT_DROPS)
+    case.configure(config)
+    frame = case.run_frame()
+    surfaces = sum(march.t_surface is not None for march in frame.marches)
+    print(f"  {surfaces} of {len(frame.marches)} rays find the wall")
+    assert case.figures[-1]["cached"] == [16, 16]
+    return case
+
 CASES = {
     "plane": case_plane,
     "oblique_thin_wall": case_oblique_thin_wall,
@@ -636,6 +878,13 @@ CASES = {
     "workload": case_workload,
     "volume_edge": case_volume_edge,
     "wide_angle": case_wide_angle,
+    "corner_pressure": case_corner_pressure,
+    "lookup_race": case_lookup_race,
+    "unallocated_insert": case_unallocated_insert,
+    "reset_tile": case_reset_tile,
+    "smallest_positive": case_smallest_positive,
+    "corner_partial": case_corner_partial,
+    "x_corridor": case_x_corridor,
 }
 
 
