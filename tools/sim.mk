@@ -2,7 +2,8 @@
 #
 # Include from the top Makefile, or run alone:
 #   make -f tools/sim.mk bench-hash
-#   make -f tools/sim.mk bench-top TOP_RUNS="workload plane"
+#   make -f tools/sim.mk bench-top
+#   make -f tools/sim.mk bench-four-state
 
 SIM_DIR ?= build/bench
 SIM_THREADS ?= 4
@@ -10,6 +11,9 @@ PERIOD_NS ?= 0.709
 BENCH_ARGS ?=
 MODELS = tb/models/fakeram_256x128.v tb/models/fakeregfile_32x46.v tb/models/ICGx1_ASAP7_75t_R.v
 
+# Poppy builds the two-state benches through its Verilator interface, with
+# Verilator's own options, so the runs match the sign-off bench check.
+VERILATE = poppy verilate
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   --x-initial unique --build-jobs $(SIM_THREADS) -j $(SIM_THREADS)
 
@@ -17,14 +21,14 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 design_files = $(shell python3 -c "import json; d = json.load(open('designs/$(1).json')); print(' '.join(d['files'] + d['bench']['files']))")
 design_runs = $(shell python3 -c "import json; d = json.load(open('designs/$(1).json')); print('\n'.join(a.replace(' ', '~') for a in d['bench']['plusargs']))")
 
-.PHONY: bench-hash bench-top bench-hash-build bench-top-build
+.PHONY: bench-hash bench-top bench-hash-build bench-top-build bench-four-state
 
-# Build one bench with Verilator
+# Build one bench
 define build_bench
 	@echo "== building $(1) bench"
 	@mkdir -p $(SIM_DIR)/$(1)
-	@verilator $(VERILATOR_FLAGS) --top-module $(1)_tb -Mdir $(SIM_DIR)/$(1)/obj -o V$(1)_tb \
-	  $(MODELS) $(call design_files,$(1)) > $(SIM_DIR)/$(1)/build.log 2>&1 || (grep -m20 '%Error' $(SIM_DIR)/$(1)/build.log; exit 1)
+	@$(VERILATE) $(VERILATOR_FLAGS) --top-module $(1)_tb -Mdir $(SIM_DIR)/$(1)/obj -o V$(1)_tb \
+	  $(MODELS) $(call design_files,$(1)) > $(SIM_DIR)/$(1)/build.log 2>&1 || (grep -m20 -i 'error' $(SIM_DIR)/$(1)/build.log; exit 1)
 endef
 
 # Run every plusargs entry of a design description and list the verdicts
@@ -54,11 +58,24 @@ bench-hash: bench-hash-build
 bench-top: bench-top-build
 	$(call run_bench,rce_top)
 
-# Four-state runs in Poppy: make -f tools/sim.mk bench-hash-poppy POPPY_ARGS="+test=clear"
-POPPY_ARGS ?= +test=random
-POPPY_SEED ?= 1
+# Four-state runs: the hash latency test and one top case, from X
+FOUR_STATE_SEED ?= 1
+FOUR_STATE_TOP_ARGS ?= +test=cases +case=block_faces +seed=2
+FOUR_STATE_HASH_ARGS ?= +test=latency +seed=2
+POPPY_SIM = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(FOUR_STATE_SEED)
 
-bench-%-poppy:
-	@mkdir -p $(SIM_DIR)/$*
-	@echo "$(MODELS) $(call design_files,rce_$*)" | tr ' ' '\n' > $(SIM_DIR)/$*/poppy.f
-	poppy sim -f $(SIM_DIR)/$*/poppy.f --timescale 1ns/1ps --top rce_$*_tb --seed $(POPPY_SEED) $(POPPY_ARGS) +period_ns=$(PERIOD_NS)
+define four_state_run
+	@mkdir -p $(SIM_DIR)/four_state
+	@echo "$(MODELS) $(call design_files,rce_$(1))" | tr ' ' '\n' > $(SIM_DIR)/four_state/$(1).f
+	@echo "== four-state $(1): $(2)"
+	@$(POPPY_SIM) -f $(SIM_DIR)/four_state/$(1).f --top rce_$(1)_tb $(2) +period_ns=$(PERIOD_NS) \
+	  > $(SIM_DIR)/four_state/$(1).log 2>&1; status=$$?; \
+	last=$$(grep -v '^- ' $(SIM_DIR)/four_state/$(1).log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/four_state/$(1).log; then \
+	  echo "  pass  $(1)"; \
+	else echo "  FAIL  $(1) (exit $$status): $$(grep -m1 'BENCH FAIL\|rror' $(SIM_DIR)/four_state/$(1).log)"; exit 1; fi
+endef
+
+bench-four-state:
+	$(call four_state_run,hash,$(FOUR_STATE_HASH_ARGS))
+	$(call four_state_run,top,$(FOUR_STATE_TOP_ARGS))
