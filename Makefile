@@ -52,3 +52,10 @@ ci-equiv:
 	    || grep -q "^equiv/rce_$$level " signoff/pending \
 	    || exit 1; \
 	done
+
+# Layout picture of the placed top for the README
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_FILE=build/rce_top/placed.def \
+	  EXTRA_LEFS="build/rce_cluster/abstract/rce_cluster.lef build/rce_hash/abstract/rce_hash.lef" \
+	  IMAGE=doc/images/rce_top_placed.png openroad -exit -no_init -no_splash flow/picture.tcl > build/picture.log 2>&1

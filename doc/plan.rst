@@ -733,6 +733,32 @@ therefore made lower and the utilization is not lowered: at 1.4 the die is
 estimated cell area and the quick synthesis counts, and the floorplan
 sets the final outline from the synthesized netlists.
 
+The first floorplans set these outlines (die equal to core, no ring):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width x height (um)
+     - utilization at the floorplan
+   * - rce_cluster
+     - 207.954 x 165.24
+     - 63.2%
+   * - rce_hash
+     - 66.312 x 342.36
+     - 63.0%
+   * - rce_top
+     - 556.038 x 387.99 (aspect 1.433)
+     - 77.3% with the partitions
+
+The top keeps the planned 556 x 388 um rather than the 505 x 361 um above:
+the partitions' band is 506 um wide, the die leaves about 25 um east and
+west of it for the top's wiring, and the strips stay 26.19 um (north) and
+19.44 um (south) high. The partition origins sit on the M4 and M5 track
+grid, so the channels are 11.88 to 11.99 um wide. The cluster outline was
+set at 62.0% on an earlier netlist and kept fixed as the RTL grew to
+63.2%.
+
 Probe wires
 ~~~~~~~~~~~
 
@@ -742,10 +768,15 @@ u_cluster3 are mirrored about the y axis) and face the hash's pins at the
 same height. With the port registers within 20 um of their pins on the
 cluster side and within the 16 um logic column on the hash side, a probe
 wire is under 60 um from register to register. The cycle less uncertainty
-is 688 ps. Each partition gets 400 ps as the input or output delay of its
-probe ports, so its own part of a port path, clock-to-output or setup
-included, is at most 288 ps, and the 112 ps left between the two pins carry
-the wire and its buffers. Placed timing of each partition and the flat
+is 688 ps. The wire between the pins gets 100 ps (the 12 um channel and
+up to 30 um of offset with one buffer, about 40 ps, plus 60 ps for skew
+between partitions and OCV). Each side gets (688 - 100) / 2 = 294 ps, so the
+probe ports carry 390 ps of input or output delay in each partition's
+constraints. The north-edge ports (configuration, rays, results, fetch,
+fill, performance events and credits) and the partitions' core_rst_n run up
+to about 400 um on M7 with repeaters, so their wire gets 250 ps and their
+port delay is 470 ps. The hash's insert port gets 400 ps (the top's 285 ps
+plus about 230 um in the east channel). Placed timing of each partition and the flat
 timing run will confirm these figures.
 
 Clocks
