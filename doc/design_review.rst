@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. Every finding below was accepted and
 the plan was changed. A second review of the specification added the rows
-S1 to S5.
+S1 to S5, and the first layout runs the rows L1 to L4.
 
 Top bench runs are named by their ``+test`` and ``+case`` arguments in
 ``designs/rce_top.json``, hash bench runs by their ``+test`` argument in
@@ -133,7 +133,8 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - Two columns of four 84 um banks fill 336 of the hash's 342 um, so
        the platform's halos do not fit.
      - medium
-     - The banks of a column abut, with 3 um at each end and no core ring.
+     - The banks of a column stand four M4 tracks apart (row L2), with
+       about 3 um at each end and no core ring.
        Clusters are at least 165 um tall with their eight banks in one row.
      - ``scripts/check_floorplan.py`` on the placed hash and cluster
        (``make check-floorplan``)
@@ -174,3 +175,34 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - The whole held configuration is sent again after each core reset
        alone.
      - top ``reset_core``
+   * - L1
+     - With the hash's bank columns back to back in the middle, every bank
+       read for a port on the far side crosses both columns on M6, and
+       global routing overflows by 6,697 tracks over the banks.
+     - high
+     - The columns stand at the west and east edges, pins facing one logic
+       column in the middle, so only port wires cross a bank.
+     - the hash's global and detailed route (``make final-hash``),
+       ``scripts/check_floorplan.py``
+   * - L2
+     - Abutted banks: the wire to the lowest pin of a bank breaks the M4
+       spacing to the bank below (six router violations in the hash).
+     - medium
+     - Banks of a column stand four M4 tracks (0.192 um) apart.
+     - the hash's detailed route, ``scripts/check_floorplan.py``
+   * - L3
+     - The tree builder gives the SRAMs a tree of their own; hung on a
+       register leaf instead, eight banks on one leaf were clocked 260 ps
+       after the flops and took 18,000 hold buffers, and a shared leaf
+       breaks the 60 ps clock slew limit.
+     - high
+     - Each SRAM clock pin gets its own copy of its nearest flop's leaf
+       buffer, driven from the leaf's input (``flow/post_cts.tcl``).
+     - sign-off ``clocks`` and ``slack`` at each partition
+   * - L4
+     - The functional repair leaves the scan chain heads' hold in shift
+       mode unrepaired (hash: 27 endpoints, -10.8 ps at FF).
+     - medium
+     - Hold is repaired again with the shift constraints after the clock
+       tree.
+     - sign-off ``slack`` in mode shift

@@ -715,11 +715,19 @@ The cell area is estimated at 0.16 um2 a cell with scan. A
      -
      - in the two strips
 
-The hash's eight banks stand as two columns of four, back to back, with
-their pins facing the logic on either side. The banks of a column abut
-vertically, with 3 um clear at each end and no core ring, which sets the
-hash height to 4 x 84.0 + 2 x 3 = 342 um and its width to 22,220 / 342 =
-65 um. Two clusters and a 12 um channel match that height, so a cluster is
+The hash's eight banks stand as two columns of four along its west and
+east edges, 1.5 um in from the edge, with their pins facing one logic
+column in the middle. The banks of a column stand 0.192 um (four M4
+tracks) apart, with about 3 um clear at each end and no core ring, which
+sets the hash height to 4 x 84.0 + 2 x 3 = 342 um and its width to
+22,220 / 342 = 65 um. The first plan stood the columns back to back in the
+middle, with half of the logic on each side. Every bank read that a port on
+the far side needed then crossed both columns on M6, the only horizontal
+layer over the banks, and global routing of the hash overflowed by 6,697
+tracks there. With the logic in one column only the port wires cross a
+bank, at the height of their pins. The small gap between banks keeps the
+wire to a bank's lowest pin clear of the bank below (M4 spacing). Two
+clusters and a 12 um channel match that height, so a cluster is
 (342 - 12) / 2 = 165 um tall and its eight banks stand in one row
 (134 um).
 

@@ -31,9 +31,19 @@ foreach line [split $text \n] {
 }
 close $copy
 read_sdc $model_sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+# Take the extracted parasitics of a routed layout, or estimate a placed one
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF_FILE)
+  report_parasitic_annotation
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# Keep the real shapes within 1 um of the edge, so that the top reaches the
+# pins between the partition's own wires, and close the rest
+write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $out_dir/$level.lef
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
 puts "abstract: $out_dir/$level.lef and ${level}_$corner.lib"

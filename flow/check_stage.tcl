@@ -220,8 +220,7 @@ section macros $macro_log
 result macro_faults $macro_faults
 result macro_overlaps $overlaps
 
-# Check that every shape of each supply is connected. A partition is fed at
-# its own supply pins, the top at its M9 straps.
+# Check that every shape of each supply is connected
 foreach net {VDD VSS} {
   set failed [catch {tee -variable supply_log -quiet [list check_power_grid -net $net]} message]
   section supply_$net "$supply_log\n[expr {$failed ? $message : ""}]"
@@ -250,9 +249,15 @@ if {$stage eq "route"} {
   # Count the detailed router's own violations
   set drc_file $::env(DRC_REPORT)
   set channel [open $drc_file]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+  set drc_text [read $channel]
   close $channel
-  section router_drc "$drc_file"
+  set drc_count [regexp -all -line {^\s*violation type:} $drc_text]
+  section router_drc "$drc_file\n[join [lrange [split $drc_text "\n"] 0 20] "\n"]"
+
+  # A report with lines but no violation read is in an unknown form
+  if {$drc_count == 0 && [string trim $drc_text] ne ""} {
+    set drc_count "unparsed"
+  }
   result router_drc $drc_count
 } else {
   result unrouted_nets "n/a $stage"

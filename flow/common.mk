@@ -1,7 +1,7 @@
 # Layout settings shared by every level
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 
 export PLATFORM = asap7
 export DESIGN_NICKNAME = $(DESIGN_NAME)
@@ -42,9 +42,12 @@ export TNS_END_PERCENT = 100
 export SCAN_CHAIN_MAX = 1000
 
 # Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+export LEVEL_SHIFT_SDC = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).shift.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

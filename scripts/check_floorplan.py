@@ -243,15 +243,17 @@ def main():
         if len(columns) == 2:
             west = [n for n in boxes if round(boxes[n][0], 3) == columns[0]]
             east = [n for n in boxes if round(boxes[n][0], 3) == columns[1]]
-            report(all(macros[n][3] == "N" for n in west) and all(macros[n][3] == "FN" for n in east),
-                   "west column faces west (N), east column faces east (FN)")
-            report(abs(boxes[west[0]][2] - boxes[east[0]][0]) < 0.001, "columns stand back to back")
+            report(all(macros[n][3] == "FN" for n in west) and all(macros[n][3] == "N" for n in east),
+                   "west column faces east (FN), east column faces west (N)")
+            edge_gaps = (boxes[west[0]][0] - die[0], die[2] - boxes[east[0]][2])
+            report(all(1.0 <= g <= 3.0 for g in edge_gaps),
+                   f"columns stand at the west and east edges, {edge_gaps[0]:.2f} and {edge_gaps[1]:.2f} um in")
             for column in (west, east):
                 spans = sorted((boxes[n][1], boxes[n][3]) for n in column)
-                abutting = all(abs(spans[i][1] - spans[i + 1][0]) < 0.001 for i in range(len(spans) - 1))
+                abutting = all(-0.001 < spans[i + 1][0] - spans[i][1] < 0.25 for i in range(len(spans) - 1))
                 clear = (spans[0][0] - die[1], die[3] - spans[-1][1])
                 report(abutting and all(2.5 <= c <= 3.5 for c in clear),
-                       f"banks abut vertically with {clear[0]:.2f} and {clear[1]:.2f} um clear at the ends")
+                       f"banks stacked at most 0.25 um apart with {clear[0]:.2f} and {clear[1]:.2f} um clear at the ends")
     if level == "rce_cluster":
         banks = sorted((boxes[n][0], n) for n in boxes if macros[n][0] == "fakeram_256x128")
         bottoms = {round(boxes[n][1], 3) for _, n in banks}

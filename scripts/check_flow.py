@@ -107,7 +107,7 @@ def failures_of(level, stage, sections, results, problems):
             problems.append(f"section {section} is missing")
             continue
         if value.startswith("n/a"):
-            if name in ROUTED_ONLY and stage == "place":
+            if name in ROUTED_ONLY and stage in ("place", "cts"):
                 print(f"  skip  {name:26s} not judged before routing")
             else:
                 problems.append(f"result {name} is '{value}' at stage {stage}")
@@ -164,7 +164,7 @@ def main():
         if found and found.group(1) == args.level:
             stage = found.group(2)
             print(f"  {stage} stage of {found.group(3)}")
-    if stage not in ("place", "route"):
+    if stage not in ("place", "cts", "route"):
         problems.append(f"no header line for {args.level} with a known stage")
 
     failures = failures_of(args.level, stage, sections, results, problems)

@@ -13,11 +13,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib"
 model = ["tb/models/fakeregfile_32x46.v"]
 
-# Layout results
+# Layout results, as the views target copies them from the routed layout
 [files]
-synth = "build/rce_cluster/synth.v"
-def = "build/rce_cluster/results/asap7/rce_cluster/base/6_final.def"
-gds = "build/rce_cluster/results/asap7/rce_cluster/base/6_final.gds"
+synth = "build/views/rce_cluster/synth.v"
+def = "build/views/rce_cluster/6_final.def"
+gds = "build/views/rce_cluster/6_final.gds"
 
 # Modes
 [[mode]]
@@ -30,10 +30,10 @@ sdc = ["constraints/rce_cluster.shift.sdc"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched after the floorplan"
+reason = "scan flops are swapped and stitched after the floorplan, and every clock gate's test enable is tied to test_mode there"
 
 # Port budgets from the probe schedule and the floorplan
 [[timing.port]]
@@ -69,3 +69,12 @@ driver = "BUFx8_ASAP7_75t_R"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Power and drop at the typical corner, from the top's workload where
+# u_cluster0 stands, in the same window as the top's. The partition is fed
+# over its M6 supply pins, which the top's M7 straps cross every 21.6 um.
+[power]
+mode = "func"
+corner = "TT"
+workload = "+test=workload +case=workload +seed=1"
+from_ns = 1000

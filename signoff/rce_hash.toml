@@ -7,11 +7,17 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
 model = ["tb/models/fakeram_256x128.v"]
 
-# Layout results
+# Layout results, as the views target copies them from the routed layout
 [files]
-synth = "build/rce_hash/synth.v"
-def = "build/rce_hash/results/asap7/rce_hash/base/6_final.def"
-gds = "build/rce_hash/results/asap7/rce_hash/base/6_final.gds"
+synth = "build/views/rce_hash/synth.v"
+def = "build/views/rce_hash/6_final.def"
+gds = "build/views/rce_hash/6_final.gds"
+
+# Reserved bits of the insert word, which the interface says are ignored
+[[allow]]
+what = "unread_input"
+names = ["insert_data[62]", "insert_data[63]"]
+reason = "bits 63:62 of an insert word are reserved and ignored; an entry holds 62 bits"
 
 # Modes
 [[mode]]
@@ -24,10 +30,10 @@ sdc = ["constraints/rce_hash.shift.sdc"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched after the floorplan"
+reason = "scan flops are swapped and stitched after the floorplan, and every clock gate's test enable is tied to test_mode there"
 
 # Port budgets from the probe schedule and the floorplan
 [[timing.port]]
@@ -68,3 +74,14 @@ driver = "BUFx8_ASAP7_75t_R"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Power and drop at the typical corner. The hash has a bench of its own,
+# whose sustained run probes every port once a cycle, the highest rate
+# that the hash accepts. The window starts after the bucket clear, which
+# ends about 190 ns into the run. The partition is fed over its M6 supply pins, which the
+# top's M7 straps cross every 21.6 um.
+[power]
+mode = "func"
+corner = "TT"
+workload = "+test=sustained +seed=3"
+from_ns = 200

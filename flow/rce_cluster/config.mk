@@ -8,6 +8,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/rce_cluster.func.sdc
 export ADDITIONAL_LEFS = $(RAM_VIEWS) $(RF_VIEWS)
 export ADDITIONAL_LIBS = $(RAM_LIBS) $(RF_LIBS)
 
+# Macro and pin placement of this level
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/rce_cluster/macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/rce_cluster/pins.tcl
+
 # Outline: 612 rows (165.24 um) to stand beside half the hash, and the width
 # that gives 62% utilization at the floorplan
 export DIE_AREA = 0 0 207.954 165.24

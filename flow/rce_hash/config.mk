@@ -8,6 +8,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/rce_hash.func.sdc
 export ADDITIONAL_LEFS = $(RAM_VIEWS)
 export ADDITIONAL_LIBS = $(RAM_LIBS)
 
+# Macro and pin placement of this level
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/rce_hash/macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/rce_hash/pins.tcl
+
 # Outline: eight banks as two columns of four, 336 um, with about 3 um clear
 # above and below, and the width that gives 63% utilization at the floorplan
 export DIE_AREA = 0 0 66.312 342.36
