@@ -52,7 +52,7 @@ equiv-$(1):
 	@run=$$$$(realpath $(EQUIV_DIR)/$(2)); rm -rf $$$$run/*; mkdir -p $$$$run/in; \
 	database=$$(or $$(EQUIV_DATABASE),$$(call latest_database,$(2))); \
 	if [ -z "$$$$database" ]; then echo "FAIL equiv $(2): no database under build/$(2)"; exit 1; fi; \
-	echo "== equiv $(2): $$$$database against the RTL"; \
+	echo "== equiv $(2): $(or $(EQUIV_NETLIST),$$$$database) against the RTL"; \
 	start=$$$$(date +%s); \
 	if [ -n "$(EQUIV_NETLIST)" ]; then cp $(EQUIV_NETLIST) $$$$run/in/net.v; \
 	else DATABASE=$$$$database NETLIST=$$$$run/in/net.v $(LAYOUT) -exit -no_init tools/equiv/netlist.tcl > $$$$run/netlist.log 2>&1 \

@@ -12,7 +12,30 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* 
 
 RTL_FILES = $(wildcard rtl/*.sv)
 
-FLOW_SETTINGS = $(wildcard flow/*.tcl) flow/common.mk
+# The stage check, the picture, the views and flat timing only read a layout
+FLOW_SETTINGS = $(filter-out flow/check_stage.tcl flow/picture.tcl flow/abstract.tcl flow/flat_timing.tcl,$(wildcard flow/*.tcl)) flow/common.mk
+
+# Stages are redone when the content of their inputs changes, not their
+# dates. A stamp holds the sha256 of every input and is rewritten only when
+# that list changes, so a stage depends on its stamp alone. A stamp that
+# does not exist yet takes the date of the output it guards when that
+# output is newer than every input, so an existing build is not redone.
+# $(1) output guarded, $(2) inputs
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(2) > $@.new
+	@if [ -f $@ ] && cmp -s $@.new $@; then rm $@.new; \
+	elif [ ! -f $@ ] && [ -f $(1) ] && [ -z "$$(find $(2) -newer $(1))" ]; then \
+	  mv $@.new $@; touch -r $(1) $@; echo "stamp: $@ started from the date of $(1)"; \
+	else mv $@.new $@; echo "stamp: inputs of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+
+# Hooks that one kind of level never runs, left out of its layout stamp
+NOT_USED_BY_rce_hash = flow/macros.tcl flow/pins.tcl flow/pdn_top.tcl
+NOT_USED_BY_rce_cluster = $(NOT_USED_BY_rce_hash)
+NOT_USED_BY_rce_top = flow/pdn_partition.tcl
 
 # Rules of one level: $(1) short name, $(2) module, $(3) views it builds on,
 # $(4) the targets that make those views
@@ -26,9 +49,23 @@ $(2)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
   SYNTH_NETLIST_FILES=$$(CURDIR)/build/$(2)/synth.v \
   -o $$(CURDIR)/$$($(2)_RESULTS)/1_2_yosys.v \
-  -o $$(CURDIR)/$$($(2)_RESULTS)/1_2_yosys.sdc
+  -o $$(CURDIR)/$$($(2)_RESULTS)/1_2_yosys.sdc \
+  $$(foreach file,$$($(2)_LAYOUT_INPUTS),-o $$(CURDIR)/$$(file))
 
-build/$(2)/synth.v: $$(RTL_FILES) constraints/$(2).func.sdc tools/synth.tcl
+# The flow's own make judges hooks, constraints and abstracts by date, so
+# it is told to take them as old. A change of their content is caught by
+# the layout stamp below, which starts the level afresh.
+$(2)_LAYOUT_INPUTS = constraints/$(2).func.sdc constraints/$(2).shift.sdc \
+  $$(filter-out $$(NOT_USED_BY_$(2)),$$(FLOW_SETTINGS)) $$(wildcard flow/$(2)/*) \
+  $$(foreach lef,$(3),$$(wildcard $$(dir $$(lef))*))
+
+# The level's own sources, as its design.json lists them
+$(2)_RTL = $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(2).json"))["files"]))')
+
+build/$(2)/synth.sha256: FORCE
+	$$(call content_stamp,build/$(2)/synth.v,$$($(2)_RTL) constraints/$(2).func.sdc tools/synth.tcl)
+
+build/$(2)/synth.v: build/$(2)/synth.sha256
 	@mkdir -p build/$(2)
 	FLOW_HOME=$$(FLOW_HOME) NUM_CORES=$$(NUM_CORES) $$(SYNTHESIS) tools/synth.tcl $(2) build/$(2) > build/$(2)/synth.log 2>&1 \
 	  || (tail -20 build/$(2)/synth.log; exit 1)
@@ -37,7 +74,10 @@ build/$(2)/synth.v: $$(RTL_FILES) constraints/$(2).func.sdc tools/synth.tcl
 # Hand the netlist to the flow in place of its own synthesis, and drop every
 # later result, which make would otherwise keep. Any change of the layout's
 # scripts or settings starts the level afresh.
-$$($(2)_RESULTS)/1_2_yosys.v: build/$(2)/synth.v constraints/$(2).func.sdc $$(FLOW_SETTINGS) flow/$(2)/config.mk $(3)
+build/$(2)/layout.sha256: build/$(2)/synth.v $(3) FORCE
+	$$(call content_stamp,$$($(2)_RESULTS)/1_2_yosys.v,build/$(2)/synth.v $$($(2)_LAYOUT_INPUTS))
+
+$$($(2)_RESULTS)/1_2_yosys.v: build/$(2)/layout.sha256
 	@mkdir -p $$(@D)
 	rm -f $$(@D)/[1-6]_*
 	cp build/$(2)/synth.v $$@
@@ -69,20 +109,52 @@ endef
 
 $(eval $(call level_rules,hash,rce_hash))
 $(eval $(call level_rules,cluster,rce_cluster))
-$(eval $(call level_rules,top,rce_top,build/rce_cluster/abstract/rce_cluster.lef build/rce_hash/abstract/rce_hash.lef,abstract-hash abstract-cluster))
+$(eval $(call level_rules,top,rce_top,build/rce_cluster/abstract/rce_cluster.lef build/rce_hash/abstract/rce_hash.lef,build/rce_cluster/abstract/rce_cluster.lef build/rce_hash/abstract/rce_hash.lef))
 
-# Partition abstracts from the placed layout, one corner a session
+# Partition views, one corner a session. VIEW_STAGE = final takes them from
+# the routed layout with its extracted parasitics, VIEW_STAGE = place from
+# the placed one with estimated wires, so that the top can be placed early.
+VIEW_STAGE ?= final
+VIEW_DATABASE = $(if $(filter final,$(VIEW_STAGE)),6_final.odb,3_place.odb)
+VIEW_SPEF = $(if $(filter final,$(VIEW_STAGE)),6_final.spef)
+
 define abstract_rules
-build/$(2)/abstract/$(2).lef: $$($(2)_RESULTS)/3_place.odb flow/abstract.tcl constraints/$(2).func.sdc
+build/$(2)/view_stage.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo $$(VIEW_STAGE) | cmp -s - $$@ || echo $$(VIEW_STAGE) > $$@
+
+build/$(2)/abstract/$(2).lef: $$($(2)_RESULTS)/$$(VIEW_DATABASE) flow/abstract.tcl constraints/$(2).func.sdc build/$(2)/view_stage.txt
+	rm -rf build/$(2)/abstract
 	for corner in slow typical fast; do \
-	  DATABASE=$$< LEVEL=$(2) ABSTRACT_DIR=build/$(2)/abstract ABSTRACT_CORNER=$$$$corner \
+	  DATABASE=$$< SPEF_FILE=$$(if $$(VIEW_SPEF),$$($(2)_RESULTS)/$$(VIEW_SPEF)) \
+	    LEVEL=$(2) ABSTRACT_DIR=build/$(2)/abstract ABSTRACT_CORNER=$$$$corner \
 	    FLOW_HOME=$$(FLOW_HOME) $$(LAYOUT) -exit -no_init flow/abstract.tcl > build/$(2)/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 build/$(2)/abstract_$$$$corner.log; exit 1; }; \
 	done
+	echo "$$(VIEW_STAGE) $$<" > build/$(2)/abstract/source.txt
 
-.PHONY: abstract-$(1)
-abstract-$(1): place-$(1)
+# The top takes a partition's views from the layout at hand. Only a
+# missing layout is built from here; make final-hash and the like bring a
+# partition up to date with its sources.
+$$($(2)_RESULTS)/6_final.odb:
+	$$(MAKE) --no-print-directory final-$(1)
+
+$$($(2)_RESULTS)/3_place.odb:
+	$$(MAKE) --no-print-directory place-$(1)
+
+.PHONY: abstract-$(1) views-$(1)
+abstract-$(1): $$(if $$(filter final,$$(VIEW_STAGE)),final-$(1),place-$(1))
 	$$(MAKE) --no-print-directory build/$(2)/abstract/$(2).lef
+
+# Hand-off views of a routed partition: GDS, LEF, Liberty, netlist, SPEF,
+# SDC, and the DEF and synthesized netlist that its sign-off reads
+views-$(1): abstract-$(1)
+	@mkdir -p build/views/$(2)
+	cp $$($(2)_RESULTS)/6_final.gds $$($(2)_RESULTS)/6_final.def $$($(2)_RESULTS)/6_final.v $$($(2)_RESULTS)/6_final.spef build/views/$(2)/
+	cp build/$(2)/synth.v build/views/$(2)/synth.v
+	cp build/$(2)/abstract/$(2).lef build/$(2)/abstract/$(2)_*.lib build/views/$(2)/
+	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc build/views/$(2)/
+	@ls -l build/views/$(2)
 endef
 
 $(eval $(call abstract_rules,hash,rce_hash))
