@@ -39,6 +39,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# Repair leaves headroom under the slew and capacitance limits, which the
+# tree, hold buffers and extraction later eat into, and keeps the port
+# buffers, which timing repair would otherwise take out
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+export SKIP_BUFFER_REMOVAL = 1
 export SCAN_CHAIN_MAX = 1000
 
 # Clock tree

@@ -66,8 +66,48 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# Repair hold in scan shift as well, where the chain heads see the scan
-# ports with no input delay, and then return to the functional constraints
+# Give each chain head two buffers of its own behind its scan input. In
+# shift the scan ports have no input delay, and routing moved these few
+# paths by more than the hold margin. A larger margin for the whole
+# repair would buffer every link of every chain.
+set heads 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+
+  # Follow the port's buffers down to the scan input they feed
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master getType] ne "CORE"} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set pin [get_pins [$iterm getName]]
+          for {set step 0} {$step < 2} {incr step} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name chain_head_hold -net_name chain_head_hold
+          }
+          incr heads
+        } elseif {![$master isSequential]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+puts "post_cts: $heads chain heads buffered"
+
+# Repair hold in scan shift as well, and then return to the functional
+# constraints
 read_sdc $::env(LEVEL_SHIFT_SDC)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
