@@ -58,8 +58,11 @@ set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# Scan ports carry no functional data. The last two chains are on the
-# fabric clock.
+# Scan ports carry no functional data. Each chain passes through a
+# partition, whose own scan ports take 300 ps of the cycle in functional
+# mode, and the wire between a cluster's outer edge and the south edge
+# takes most of the rest, so the outside keeps 50 ps. The last two chains
+# are on the fabric clock.
 set chains [llength [get_ports scan_in*]]
 set core_scan {}
 set fabric_scan {}
@@ -70,24 +73,38 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend fabric_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
 }
-set_input_delay {*}$core -max 300 [get_ports [lsearch -all -inline $core_scan scan_in*]]
+set_input_delay {*}$core -max 50 [get_ports [lsearch -all -inline $core_scan scan_in*]]
 set_input_delay {*}$core -min 0 [get_ports [lsearch -all -inline $core_scan scan_in*]]
-set_output_delay {*}$core -max 300 [get_ports [lsearch -all -inline $core_scan scan_out*]]
+set_output_delay {*}$core -max 50 [get_ports [lsearch -all -inline $core_scan scan_out*]]
 set_output_delay {*}$core -min 0 [get_ports [lsearch -all -inline $core_scan scan_out*]]
-set_input_delay {*}$fabric -max 300 [get_ports [lsearch -all -inline $fabric_scan scan_in*]]
+set_input_delay {*}$fabric -max 50 [get_ports [lsearch -all -inline $fabric_scan scan_in*]]
 set_input_delay {*}$fabric -min 0 [get_ports [lsearch -all -inline $fabric_scan scan_in*]]
-set_output_delay {*}$fabric -max 300 [get_ports [lsearch -all -inline $fabric_scan scan_out*]]
+set_output_delay {*}$fabric -max 50 [get_ports [lsearch -all -inline $fabric_scan scan_out*]]
 set_output_delay {*}$fabric -min 0 [get_ports [lsearch -all -inline $fabric_scan scan_out*]]
 
-# The reset pins are asynchronous and meet only their synchronizers. Bound
-# them by one core period and leave out hold.
+# Asynchronous reset pins. Each pin meets only the first stages of its
+# synchronizers: core_rst_n on core_clk, fabric_rst_n on fabric_clk and on
+# core_clk. A zero input delay on each of those clocks, at the clock's
+# source rather than at the registers' mean arrival, times the first
+# stages, and the wire is bounded by one core period. Hold does not apply.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
+set_input_delay -clock core_clk 0 -add_delay [get_ports fabric_rst_n]
 set_max_delay 709 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
-# Configuration, status and counters cross between the clocks as held data
-# behind a synchronized toggle. Bound every crossing by one core period, the
-# shorter of the two, so that the data settles before the toggle can load it.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Configuration crosses to the core as held data behind a synchronized
+# toggle. The core loads its copy on the fifth core edge after the toggle
+# (two synchronizer stages, two settling stages, then the load), so data
+# launched with the toggle or earlier has four core periods, less the setup
+# uncertainty. The toggle and the other synchronizer inputs on core_clk get
+# the same bound. Hold does not apply.
+set_max_delay [expr {4 * 709 - 21}] -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# Status crosses back the same way without settling stages. The fabric side
+# loads its copy on the third fabric edge after the toggle, so the snapshot
+# has two fabric periods, less the setup uncertainty. The acknowledge and
+# the reset view on fabric_clk get the same bound.
+set_max_delay [expr {2 * 2500 - 75}] -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

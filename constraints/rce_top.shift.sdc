@@ -67,8 +67,16 @@ set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$fabric -max 3000 -add_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports {test_mode scan_en}]
 
-# Crossings stay bounded as in functional mode
-set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Crossings keep their functional bounds, four core periods to the core and
+# two fabric periods back, each less the setup uncertainty, since the held
+# data behind each toggle is the same
+set_max_delay [expr {4 * 709 - 21}] -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay [expr {2 * 2500 - 75}] -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# The reset pins arrive at the shift input delay, also at the core-clock
+# synchronizer of fabric_rst_n. The wire after the pin keeps the functional
+# bound of one core period, on top of that delay.
+set_max_delay [expr {3000 + 709}] -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

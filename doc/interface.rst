@@ -59,7 +59,7 @@ Clocks, resets and test
      - Shift enable of every chain.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 98
+     - 104
      - Scan chains, see `Scan chains`_.
 
 Block fetch (AXI4 read master)
@@ -217,8 +217,9 @@ Insert port
 -----------
 
 The fusion engine inserts block keys and pointers into the hash through the
-top. The top connects the pins straight to ``rce_hash`` and only masks them
-during the drain of a core reset.
+top. The top takes each insert into a two-entry queue beside the pins,
+whose head is offered to ``rce_hash``. The queue keeps the order of the
+inserts and drops none.
 
 .. list-table::
    :header-rows: 1
@@ -235,11 +236,11 @@ during the drain of a core reset.
    * - ``insert_ready``
      - out
      - 1
-     - The hash takes an insert on this edge if ``insert_valid`` is high.
-       The AND of the hash's ready register and the top's drain register.
-       Low during the drain and the internal reset of the core, during the
-       bucket clear that follows, and while the hash's insert buffer has no
-       room for one more.
+     - The top takes an insert on this edge if ``insert_valid`` is high.
+       A register. Low from the first cycle of the drain through the
+       internal reset of the core and the bucket clear that follows, in the
+       cycle after each cycle in which the hash's own ready is low, and
+       while the top's queue has no room for one more.
    * - ``insert_data``
      - in
      - 64
@@ -255,8 +256,10 @@ reset clears every bucket, so the fusion engine must insert every block
 again after one.
 
 The edges of an insert inside the hash are given in the specification,
-section "Inserts". At the ports, a probe loaded into the hash's input
-register on edge m sees an insert taken on edge n as follows:
+section "Inserts". The hash's port register takes an insert one edge after
+the top at the earliest. At the ports, a probe loaded into the hash's
+input register on edge m sees an insert taken at the top on edge n as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -264,17 +267,19 @@ register on edge m sees an insert taken on edge n as follows:
 
    * - probe loaded on
      - bucket seen
-   * - m <= n + 2
+   * - m <= n + 3
      - the old bucket, when neither waits for its bank
-   * - n + 3 <= m
-     - the new bucket, when the insert does not wait for its bank
-   * - n + 28 <= m
+   * - n + 4 <= m
+     - the new bucket, when the insert waits neither in the top's queue
+       nor for its bank
+   * - n + 36 <= m
      - the new bucket in every case
 
 Between these bounds the outcome depends on bank contention and is free.
-The last bound covers the worst case, in which three inserts are ahead of
-this one and each of the four loses four grants and waits for the previous
-insert's read and write. A frame sees every insert taken before its
+The last bound covers the worst case, in which four inserts are ahead of
+this one, one of them at the head of the top's queue, and each of the five
+loses four grants and waits for the previous insert's read and write,
+with one edge more for the top's queue. A frame sees every insert taken before its
 start was written. An insert taken during a frame may or may not be seen
 by the rest of that frame (the order is free), and is seen by every later
 frame.
@@ -345,11 +350,13 @@ Register interface (AHB-Lite)
    * - ``ahb_hreadyout``
      - out
      - 1
-     - Low in the data phase of a write to CTRL or to a configuration
-       register while a configuration transfer to the core is in flight.
-       A transfer starts with a start or when a core reset ends, and such a
-       write then takes 2 to 4 wait states. High otherwise, so reads and
-       other writes have no wait state.
+     - Low for exactly one cycle in the data phase of every read, in
+       which the read data is gathered into registers. Low in the data
+       phase of a write to CTRL or to a configuration register while a
+       configuration transfer to the core is in flight. A transfer starts
+       with a start or when a core reset ends, and such a write then takes
+       2 to 4 wait states. High otherwise, so other writes have no wait
+       state.
    * - ``ahb_hresp``
      - out
      - 1
@@ -357,7 +364,9 @@ Register interface (AHB-Lite)
    * - ``ahb_hrdata``
      - out
      - 32
-     - Read data, in the data phase. Zero for an unmapped offset.
+     - Read data, in the last cycle of the data phase, when
+       ``ahb_hreadyout`` is high. Zero in every other cycle and for an
+       unmapped offset.
    * - ``irq``
      - out
      - 1
@@ -614,10 +623,10 @@ connects the partitions' chains straight to its pins.
    * - 87:80
      - ``u_hash``, its chains 7:0
      - ``core_clk``
-   * - 95:88
+   * - 101:88
      - top, core domain
      - ``core_clk``
-   * - 97:96
+   * - 103:102
      - top, fabric domain
      - ``fabric_clk``
 
@@ -835,7 +844,8 @@ partition. ``N`` is the cluster, 0 to 3.
    * - ``insert_valid``, ``insert_ready``, ``insert_data``
      - in, out, in
      - 1, 1, 64
-     - As at the top, without the drain mask.
+     - Valid and ready, with the hash's ready a register. The top's
+       queue and drain mask stand in front of them.
    * - ``insert_overflow``
      - out
      - 1
@@ -955,7 +965,7 @@ reset sequence and its lengths are in the specification, section
    * - insert
      - ``insert_ready`` is low from the first cycle of the drain until the
        bucket clear after the reset is done. An insert taken before the
-       drain is lost with the clear.
+       drain is lost with the clear, also one still in the top's queue.
    * - rays, results, probes, fetches, fills
      - Credits stop in the first cycle of the drain. Every ray, probe,
        fetch and result in flight is dropped with the internal reset, and

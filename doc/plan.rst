@@ -380,8 +380,10 @@ loads its address register.
 Inserts
 ~~~~~~~
 
-The hash takes an insert into its port register, then into an insert
-buffer of 3 entries, and hashes the buffer head into a staged register,
+At the top an insert taken at the pins enters a two-entry queue beside
+them, whose head drives the hash's insert port, so the hash's port
+register takes it one edge later at the earliest. The hash takes an
+insert into its port register, then into an insert buffer of 3 entries, and hashes the buffer head into a staged register,
 from which it requests its bank. Without contention an insert taken on
 edge n goes through these edges:
 
@@ -460,7 +462,10 @@ an open tile, and it issues one ray, round robin, to a pipeline that has an
 open tile and a ray credit. The rays of a tile are issued in row-major
 order, and the tile closes after its 64th ray. Each pipeline grants 32 ray
 credits after reset and one more whenever it frees a slot. The ray
-generator has 11 stages, from the pixel issue to the ray port register.
+generator has 12 stages, from the pixel issue to the ray port register.
+The rotation products and the squares are formed from 4-bit slices of a
+and b in one stage, whose slices are added in pairs in the next and in
+full in the one after.
 
 Results and the writer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -475,26 +480,36 @@ output stage is free. Every write is one beat, and its address and data
 are raised in the same cycle and each held until its own ready. The writer
 keeps at most 16 writes outstanding, and the fetch unit at most 16 read
 bursts, one for each ARID. The writer counts the write responses. The frame is done when that count reaches
-width x height.
+width x height. The row product y x width is formed from three slices of
+y (bits 3:0, 7:4 and 10:8), whose products are added with the base at the
+buffer's input. The pixel count of the frame is formed the same way over
+two stages, so the done check is armed in the third cycle after a start.
 
 Configuration and status
 ------------------------
 
 The AHB-Lite registers live on ``fabric_clk`` and are themselves the held
 data of the configuration crossing. A start, or the end of a core reset,
-flips a request toggle. The core sees it through a two-stage synchronizer,
-loads its own copy of the whole configuration (437 bits) and, for a start,
-starts the frame. Its receiver's state crosses back as the acknowledge. A
+flips a request toggle. The core sees it through a two-stage synchronizer
+and two settling registers, loads its own copy of the whole configuration
+(437 bits) on the fifth core edge after the toggle and, for a start,
+starts the frame. The held data therefore has four core periods
+(2,836 ps) to cross the die. Its receiver's state crosses back as the acknowledge. A
 write to CTRL or a configuration register waits with ``ahb_hreadyout`` low
 while a transfer is in flight, because the held data must not change. The
 core takes no start while it is busy, so its copy, and with it every
-``cfg_`` port, changes only between frames.
+``cfg_`` port, changes only between frames. A read takes one wait state,
+in which the read data of the register fields, spread along the south
+strip, is gathered into registers ahead of the bus.
 
 Status crosses back continuously. The core sends a snapshot of busy, the
 counters and its receiver's state, together with the events (frame done,
 fetch error, write error, insert overflow) collected since the last
 snapshot, and takes the next one in the cycle after the acknowledge
-arrives. The fabric side counts a start as busy until a snapshot taken after
+arrives. The fabric side loads the snapshot on the third fabric edge after
+the request toggle, so the snapshot has two fabric periods (5,000 ps). The
+constraints bound each crossing by these times less the setup
+uncertainty. The fabric side counts a start as busy until a snapshot taken after
 the start arrives, so a start that was lost in a core reset reads busy
 until the first snapshot after that reset.
 
@@ -542,9 +557,10 @@ both AXI masters report nothing outstanding, which depends on the NoC
 alone.
 
 The hold is the internal reset. It lasts at least 16 core cycles and until
-the synchronized pin is released. One register in the controller and one
-at the input of each partition and top unit carry it, so every core
-register enters and leaves reset in the same cycle. If the fabric reset is
+the synchronized pin is released. Three register stages carry it: one in
+the controller, one copy beside each partition and top unit, and one at
+the input of the partition or unit. Every core register therefore enters
+and leaves reset in the same cycle. If the fabric reset is
 seen on the core side while the core pin is asserted, in the drain too,
 the hold starts at once without a drain, because after power-up the
 outstanding counts are random and the NoC is being reset as well.
@@ -574,15 +590,16 @@ configuration again without a start.
      - 16
      - 11.3
    * - pin sampled high to the last reset cycle of every core register
-     - 5
-     - 3.5
+     - 6
+     - 4.3
    * - release of the hash's ``core_rst_n`` to ``insert_ready`` and the
        first probe credit, of which 256 cycles clear the buckets
      - 259
      - 183.6
-   * - first sample of the released pin to ``insert_ready`` at the top
-     - 263
-     - 186.5
+   * - first sample of the released pin to ``insert_ready`` at the top,
+       which is registered after the hash's ready
+     - 265
+     - 187.9
    * - ray credits, 32 for each pipeline, during the bucket clear
      - 32
      - 22.7
@@ -591,7 +608,7 @@ In test mode the reset synchronizers pass their pins straight through,
 so the fabric registers take ``fabric_rst_n`` directly. The core reset
 still runs through the reset controller: a core pin asserted alone starts
 the drain, the hold lasts at least 16 cycles, and the partitions and top
-units see it through the same two register stages. The fabric side's view
+units see it through the same three register stages. The fabric side's view
 of the core reset then comes straight from the controller's register.
 
 Fabric reset
@@ -756,14 +773,20 @@ The first floorplans set these outlines (die equal to core, no ring):
      - 66.312 x 342.36
      - 63.0%
    * - rce_top
-     - 556.038 x 387.99 (aspect 1.433)
-     - 77.3% with the partitions
+     - 594.0 x 423.36 (aspect 1.403)
+     - 66.7% with the partitions
 
-The top keeps the planned 556 x 388 um rather than the 505 x 361 um above:
-the partitions' band is 506 um wide, the die leaves about 25 um east and
-west of it for the top's wiring, and the strips stay 26.19 um (north) and
-19.44 um (south) high. The partition origins sit on the M4 and M5 track
-grid, so the channels are 11.88 to 11.99 um wide. The cluster outline was
+The top is larger than the 505 x 361 um above, because its logic grew to
+about 47,000 cells and the strips need room for it and for the buses that
+run along them. The partitions' band is 342.36 um high, the south strip
+27 um and the north strip 54 um, which sets the height to 423.36 um. The
+north strip holds the fetch unit, the ray generator, the writer and the
+link registers that copy every north-edge bus once more for each cluster,
+so it is twice as high as the south strip. At the aspect limit of 1.40
+the width is 592.7 um, rounded to 594 um, which leaves about 44 um east and
+west of the 506 um band for the top's wiring, the insert queue and the
+keyframe stages. The partition origins sit on the M4 and M5 track grid,
+so the channels are 11.88 to 11.99 um wide. The cluster outline was
 set at 62.0% on an earlier netlist and kept fixed as the RTL grew to
 63.2%.
 
@@ -801,15 +824,99 @@ south strip alone. Both clocks run at 10 ns in scan shift.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The partitions carry their grid on M1 to M6 with power pins on M6. The top
-adds M7 straps and an M8 and M9 mesh, fed at bumps about 50 um apart for
-each rail, each bump given as the points of the M9 straps under its 16 um
-pad. The 3% static drop is shared as 0.75% inside each partition and 2.25%
-at the top, because the drops add. At the typical supply of 0.7 V that is
-5.25 mV and 15.75 mV. SRAMs count 2.5 mW for each 256x128 and 0.6 mW for
-each 32x46, 23.6 mW in a cluster, 20 mW in the hash and 114.4 mW in all.
-Cell power comes from the top's workload run, and at the top each hardened
-partition counts as macro power taken from its own workload run.
+The partitions carry their grid on M1 to M6 and the top carries its own up
+to M9. The straps are drawn by ``flow/pdn_partition.tcl`` and
+``flow/pdn_top.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - levels
+   * - M1, M2
+     - 0.018
+     - cell rails
+     - all
+   * - M5
+     - 0.12
+     - 2.7
+     - all
+   * - M5 over a 256x128 SRAM
+     - 0.12
+     - 5.4
+     - all
+   * - M5 over a 32x46 register file
+     - 0.12
+     - 1.2
+     - cluster
+   * - M6
+     - 0.288
+     - 2.7
+     - all; the partitions' supply pins
+   * - M7
+     - 0.544
+     - 10.8
+     - top
+   * - M8, M9
+     - 2.0
+     - 6.0
+     - top
+
+Most of a cell's drop lies in the 18 nm rails, so the M5 and M6 pairs
+repeat every 2.7 um, twice as often as the platform's block grid would
+need for wiring alone. The M5 offset places a pair just inside the rows
+that start beside the hash's west banks, where the clock leaf buffers and
+the hold buffers of the SRAM inputs crowd the row ends. The SRAM grids keep
+a halo of 0.5 um, inside the 1 um row halo, so that the core straps still
+reach the first rail beside each macro.
+
+A register file draws about 8 mW, nearly all of it at its two clock pins,
+on 6 x 17 um. Five strap pairs cross each one, with a VDD strap over the
+middle of its supply bars, because the drop analysis feeds each bar's
+current in at its middle. With a single pair the register files dropped
+55 mV.
+
+The top's M7 pairs take about 15% of the M7 tracks over the partitions.
+They cross every M6 pin of a partition once every 10.8 um and join it
+there. In its own run a partition is fed over its M6 pins. M8 and M9 carry
+no signals, so their straps are 2.0 um wide, the widest that the rules
+allow.
+
+The supply enters the top at bumps with 16 um pads, 50 um apart on each
+rail. The VDD bumps start midway between the first two VDD straps of M9,
+and the VSS bumps lie 24 um (four strap pitches) away in x and y, so the
+two rails are staggered. A pad covers two or three M9 straps of its own
+rail, and sign-off gets each bump as five points 4 um apart along each of
+them. Pads stay 8 um inside the die. On the 594 x 423.36 um die this gives
+108 VDD and 96 VSS bumps.
+``scripts/power_sources.py`` derives the points from the straps of the
+top's floorplan and writes them into ``signoff/rce_top.toml``. You must run
+it again whenever the outline or the top's grid changes, and it stops if
+the floorplan's outline differs from the flow's ``DIE_AREA`` or a pad covers
+no strap of its rail.
+
+The static drop may be 3% of the supply on each rail. A cell inside a
+partition sees the drop of the top's grid down to the partition's M6 pins
+plus the drop of the partition's own grid below them, so the limit is
+shared as 2.25% at the top and 0.75% inside each partition. At the typical
+supply of 0.7 V that is 15.75 mV and 5.25 mV. The top gets the larger share
+because its current comes through the bumps and the long M7 to M9 path,
+while a partition is fed at every M6 pin. The top's own cells in the strips
+and channels are judged against the top's 2.25%.
+
+Drop is judged at the typical corner from the top's workload run. The
+frame starts about 470 ns into the run, after the case is loaded, and the
+window starts at 1,000 ns and runs to the end of the run, so that it stays
+inside the frame when the frame moves a little. A cluster's power is that of ``u_cluster0`` in this run. The
+hash is judged from its own testbench, in the sustained run where every
+port probes once a cycle, the highest rate that the hash accepts, from
+200 ns on, after the bucket clear. SRAMs count 2.5 mW for each 256x128 and
+0.6 mW for each 32x46 in addition to their Liberty power, which is 23.6 mW
+more in a cluster, 20 mW more in the hash and 114.4 mW more in all. At the
+top each partition counts as macro power taken from its own run. Power and
+drop figures are estimates, because the SRAM views are abstract.
 
 Scan
 ~~~~
@@ -918,8 +1025,10 @@ bench on the cluster (``workload``, ``cases`` with ``block_faces`` and
        for power
    * - top ``cases``
      - the model's cases ``plane``, ``oblique_thin_wall``,
-       ``entry_surface``, ``block_faces``, ``frames``, ``hash_buckets`` and
-       ``random_scene``
+       ``entry_surface``, ``block_faces``, ``frames``, ``hash_buckets``,
+       ``random_scene``, ``volume_edge``, ``wide_angle``, ``result_order``
+       (each cluster's writes alternate between its two tiles) and
+       ``norm_sweep`` (every segment of the 1/\|d\| table)
    * - top ``axi``
      - back-pressure, long read latency, interleaved beats and error
        responses
@@ -935,12 +1044,11 @@ bench on the cluster (``workload``, ``cases`` with ``block_faces`` and
      - a reset of each domain in each core cycle of a configuration and a
        status transfer
 
-The cases ``volume_edge`` and ``wide_angle`` exist in ``tests/cases`` and
-have no run yet. The project's own checks (``tests/README.rst``) are a
-four-state simulation of each level in which no control output is unknown
-after reset (``make reset-x``), a scan shift simulation through every chain
-(``make scan-shift``) and the SLVT share (``make slvt``). Flat timing
-across the levels is planned.
+The project's own checks (``tests/README.rst``) are a four-state
+simulation of each level in which no control output is unknown after reset
+(``make reset-x``), a scan shift simulation through every chain
+(``make scan-shift``), the SLVT share (``make slvt``) and flat timing
+across the levels (``make flat``).
 
 The workload run prints ``FIGURE steps_per_kcycle N``. N is the lowest over
 the eight pipelines of PERF_STEPS x 1000 / PERF_CYCLES, counted in window

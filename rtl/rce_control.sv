@@ -142,7 +142,22 @@ module rce_control
   assign write_wait = data_phase && data_write && (ctrl_word || config_word) && config_inflight;
   assign write_now = data_phase && data_write && !write_wait;
 
-  assign ahb_hreadyout = !write_wait;
+  // Reads take one wait state, in which the read data is gathered into
+  // registers, because the fields are spread along the whole south strip.
+  logic read_wait;
+  logic read_done;
+
+  assign read_wait = data_phase && !data_write && !read_done;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_wait;
+    end
+  end
+
+  assign ahb_hreadyout = !write_wait && !read_wait;
   assign ahb_hresp = 1'b0;
 
   // hold the configuration fields
@@ -313,7 +328,6 @@ module rce_control
 
   // select the read data
   logic [31:0] fixed_read;
-  logic [31:0] config_read;
   logic [31:0] perf_read;
   logic [2:0]  perf_index;
 
@@ -343,16 +357,46 @@ module rce_control
     endcase
   end
 
-  // gather the field read-back, one OR per bit
-  for (genvar b = 0; b < 32; b++) begin : g_read_bit
-    logic [FIELDS-1:0] column;
-    for (genvar f = 0; f < FIELDS; f++) begin : g_field_bit
-      assign column[f] = field_read[f][b];
+  // Gather the read data in groups of fields, each loaded only in the wait
+  // state so that the OR onto the bus is zero outside the data phase.
+  localparam int GROUPS = 4;
+  localparam int GROUP_FIELDS = FIELDS / GROUPS;
+
+  logic [GROUPS:0][31:0] group_read;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [31:0] gathered;
+
+    always_comb begin
+      gathered = '0;
+      for (int f = g * GROUP_FIELDS; f < (g + 1) * GROUP_FIELDS; f++) begin
+        gathered = gathered | field_read[f];
+      end
     end
-    assign config_read[b] = |column;
+
+    always_ff @(posedge fabric_clk) begin
+      if (!fabric_rst_n || !read_wait) begin
+        group_read[g] <= '0;
+      end else begin
+        group_read[g] <= gathered;
+      end
+    end
   end
 
-  assign ahb_hrdata = (data_phase && !data_write) ? (fixed_read | config_read) : '0;
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n || !read_wait) begin
+      group_read[GROUPS] <= '0;
+    end else begin
+      group_read[GROUPS] <= fixed_read;
+    end
+  end
+
+  always_comb begin
+    ahb_hrdata = '0;
+    for (int g = 0; g <= GROUPS; g++) begin
+      ahb_hrdata = ahb_hrdata | group_read[g];
+    end
+  end
 
   // Core domain
 
@@ -374,7 +418,9 @@ module rce_control
   logic [CONFIG_W-1:0] config_copy;
   logic                copy_clk;
 
-  rce_toggle_sync u_config_rx (
+  // Hold off the load two cycles past the synchronizer, so the held data,
+  // which crosses the die, is stable for at least four core cycles.
+  rce_toggle_sync #(.SETTLE(2)) u_config_rx (
     .clk    (core_clk),
     .rst_n  (core_reset_n),
     .toggle (config_req),

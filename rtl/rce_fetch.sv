@@ -217,6 +217,28 @@ module rce_fetch
     end
   end
 
+  // Record the cluster and tag of an issued burst one cycle later, behind
+  // the arbiter and the queue-head mux. No beat of the burst can arrive
+  // before then, because its address is raised at the earliest in that cycle.
+  logic                      record_valid;
+  logic [BURSTS-1:0]         record_entry;
+  logic [CLUSTER_W-1:0]      record_cluster;
+  logic [FETCH_TAG_W-1:0]    record_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_valid <= 1'b0;
+      record_entry <= '0;
+      record_cluster <= '0;
+      record_tag <= '0;
+    end else begin
+      record_valid <= issue;
+      record_entry <= free_first;
+      record_cluster <= grant_index;
+      record_tag <= issue_request[FETCH_TAG_W-1:0];
+    end
+  end
+
   // update the burst table
   logic beat_known;
   assign beat_known = r_valid && burst_busy[r_id];
@@ -229,10 +251,12 @@ module rce_fetch
       burst_beat <= '0;
     end else begin
       for (int i = 0; i < BURSTS; i++) begin
+        if (record_valid && record_entry[i]) begin
+          burst_cluster[i] <= record_cluster;
+          burst_tag[i] <= record_tag;
+        end
         if (issue && free_first[i]) begin
           burst_busy[i] <= 1'b1;
-          burst_cluster[i] <= grant_index;
-          burst_tag[i] <= issue_request[FETCH_TAG_W-1:0];
           burst_beat[i] <= '0;
         end else if (beat_known && (r_id == AXI_ID_W'(i))) begin
           burst_beat[i] <= burst_beat[i] + 1'b1;

@@ -55,7 +55,7 @@ package rce_pkg;
   // scan chains
   localparam int CLUSTER_CHAINS = 20;
   localparam int HASH_CHAINS = 8;
-  localparam int TOP_CORE_CHAINS = 12;
+  localparam int TOP_CORE_CHAINS = 14;
   localparam int TOP_FABRIC_CHAINS = 2;
   localparam int TOP_CHAINS = CLUSTERS * CLUSTER_CHAINS + HASH_CHAINS + TOP_CORE_CHAINS + TOP_FABRIC_CHAINS;
 

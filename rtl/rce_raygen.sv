@@ -6,6 +6,7 @@ module rce_raygen
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 test_mode,
+  input  logic                                 stop,
 
   // frame
   input  logic                                 frame_start,
@@ -207,15 +208,31 @@ module rce_raygen
     end
   end
 
+  // Register the start and the frame size here, because the configuration
+  // copy also feeds the far end of the strip.
+  logic              start;
+  logic [TILE_W-1:0] tiles_x_last;
+  logic [TILE_W-1:0] tiles_y_last;
+  logic              tiles_any;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start <= 1'b0;
+      tiles_x_last <= '0;
+      tiles_y_last <= '0;
+      tiles_any <= 1'b0;
+    end else begin
+      start <= frame_start;
+      tiles_x_last <= frame_width[PIXEL_W-1:3] - 1'b1;
+      tiles_y_last <= frame_height[PIXEL_W-1:3] - 1'b1;
+      tiles_any <= (frame_width[PIXEL_W-1:3] != '0) && (frame_height[PIXEL_W-1:3] != '0);
+    end
+  end
+
   // walk the tiles in frame order
-  logic [TILE_W-1:0] tiles_x;
-  logic [TILE_W-1:0] tiles_y;
   logic [TILE_W-1:0] next_tile_x;
   logic [TILE_W-1:0] next_tile_y;
   logic              tiles_left;
-
-  assign tiles_x = frame_width[PIXEL_W-1:3];
-  assign tiles_y = frame_height[PIXEL_W-1:3];
 
   // give the lowest pipeline without a tile the next one
   logic [PIPELINES-1:0]    tile_open;
@@ -240,16 +257,16 @@ module rce_raygen
       tiles_left <= 1'b0;
       flush <= 1'b0;
     end else begin
-      flush <= frame_start;
-      if (frame_start) begin
+      flush <= start;
+      if (start) begin
         next_tile_x <= '0;
         next_tile_y <= '0;
-        tiles_left <= (tiles_x != '0) && (tiles_y != '0);
+        tiles_left <= tiles_any;
       end else if (deal) begin
-        if (next_tile_x == tiles_x - 1'b1) begin
+        if (next_tile_x == tiles_x_last) begin
           next_tile_x <= '0;
           next_tile_y <= next_tile_y + 1'b1;
-          if (next_tile_y == tiles_y - 1'b1) begin
+          if (next_tile_y == tiles_y_last) begin
             tiles_left <= 1'b0;
           end
         end else begin
@@ -259,7 +276,8 @@ module rce_raygen
     end
   end
 
-  // pick one pipeline a cycle that holds a credit and has rays left
+  // Pick one pipeline a cycle that holds a credit and has rays left. No
+  // ray is issued from the first cycle of a drain.
   logic [PIPELINES-1:0]    eligible;
   logic [PIPELINES-1:0]    issue;
   logic [PIPE_INDEX_W-1:0] issue_index;
@@ -286,7 +304,7 @@ module rce_raygen
     logic [5:0]          pixel;
     logic                open;
 
-    assign eligible[p] = open && (credits != '0);
+    assign eligible[p] = open && (credits != '0) && !stop;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -338,7 +356,7 @@ module rce_raygen
   end
 
   // Carry the ray's pipeline and pixel beside the arithmetic.
-  localparam int TRAIL = 9;
+  localparam int TRAIL = 10;
   localparam int TAG_W = 1 + PIPE_INDEX_W + 2 * PIXEL_W;
 
   logic [TRAIL:1][TAG_W-1:0] trail;
@@ -526,23 +544,28 @@ module rce_raygen
     end
   end
 
-  // add the slices (stage 6)
-  function automatic logic signed [32:0] product_of(input logic [SLICES-1:0][20:0] part);
-    logic signed [32:0] wide0;
-    logic signed [32:0] wide1;
-    logic signed [32:0] wide2;
-    logic signed [32:0] wide3;
-    wide0 = $signed(part[0]);
-    wide1 = $signed(part[1]);
-    wide2 = $signed(part[2]);
-    wide3 = $signed(part[3]);
-    product_of = wide0 + (wide1 <<< 4) + (wide2 <<< 8) + (wide3 <<< 12);
+  // Add the slices in pairs (stage 6), then the pairs (stage 7). A single
+  // four-input sum behind the slice products missed the cycle.
+  function automatic logic signed [24:0] pair_of(input logic [20:0] low, input logic [20:0] high);
+    logic signed [24:0] wide_low;
+    logic signed [24:0] wide_high;
+    wide_low = $signed(low);
+    wide_high = $signed(high);
+    pair_of = wide_low + (wide_high <<< 4);
   endfunction
 
-  logic [2:0][32:0]   s6_ra;
-  logic [2:0][32:0]   s6_rb;
-  logic signed [32:0] s6_aa;
-  logic signed [32:0] s6_bb;
+  function automatic logic signed [32:0] product_of(input logic [1:0][24:0] pair);
+    logic signed [32:0] wide_low;
+    logic signed [32:0] wide_high;
+    wide_low = $signed(pair[0]);
+    wide_high = $signed(pair[1]);
+    product_of = wide_low + (wide_high <<< 8);
+  endfunction
+
+  logic [2:0][1:0][24:0] s6_ra;
+  logic [2:0][1:0][24:0] s6_rb;
+  logic [1:0][24:0]      s6_aa;
+  logic [1:0][24:0]      s6_bb;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -552,23 +575,48 @@ module rce_raygen
       s6_bb <= '0;
     end else begin
       for (int i = 0; i < 3; i++) begin
-        s6_ra[i] <= product_of(s5_ra[i]);
-        s6_rb[i] <= product_of(s5_rb[i]);
+        for (int j = 0; j < 2; j++) begin
+          s6_ra[i][j] <= pair_of(s5_ra[i][2*j], s5_ra[i][2*j+1]);
+          s6_rb[i][j] <= pair_of(s5_rb[i][2*j], s5_rb[i][2*j+1]);
+        end
       end
-      s6_aa <= product_of(s5_aa);
-      s6_bb <= product_of(s5_bb);
+      for (int j = 0; j < 2; j++) begin
+        s6_aa[j] <= pair_of(s5_aa[2*j], s5_aa[2*j+1]);
+        s6_bb[j] <= pair_of(s5_bb[2*j], s5_bb[2*j+1]);
+      end
     end
   end
 
-  // form d and a^2 + b^2 (stage 7, Q2.14)
-  logic [2:0][DIR_W-1:0] s7_d;
-  logic [15:0]           s7_s;
+  logic [2:0][32:0]   s7_ra;
+  logic [2:0][32:0]   s7_rb;
+  logic signed [32:0] s7_aa;
+  logic signed [32:0] s7_bb;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s7_ra <= '0;
+      s7_rb <= '0;
+      s7_aa <= '0;
+      s7_bb <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        s7_ra[i] <= product_of(s6_ra[i]);
+        s7_rb[i] <= product_of(s6_rb[i]);
+      end
+      s7_aa <= product_of(s6_aa);
+      s7_bb <= product_of(s6_bb);
+    end
+  end
+
+  // form d and a^2 + b^2 (stage 8, Q2.14)
+  logic [2:0][DIR_W-1:0] s8_d;
+  logic [15:0]           s8_s;
   logic signed [33:0]    square_sum;
   logic signed [33:0]    aa_wide;
   logic signed [33:0]    bb_wide;
 
-  assign aa_wide = s6_aa;
-  assign bb_wide = s6_bb;
+  assign aa_wide = s7_aa;
+  assign bb_wide = s7_bb;
   assign square_sum = aa_wide + bb_wide;
 
   for (genvar i = 0; i < 3; i++) begin : g_direction
@@ -577,67 +625,67 @@ module rce_raygen
     logic signed [33:0] r2;
     logic signed [33:0] sum;
 
-    assign ra = $signed(s6_ra[i]);
-    assign rb = $signed(s6_rb[i]);
+    assign ra = $signed(s7_ra[i]);
+    assign rb = $signed(s7_rb[i]);
     assign r2 = $signed(rotation[3*i+2]);
     assign sum = ra + rb + (r2 <<< 14);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        s7_d[i] <= '0;
+        s8_d[i] <= '0;
       end else begin
-        s7_d[i] <= sat16(48'(sum >>> 14));
+        s8_d[i] <= sat16(48'(sum >>> 14));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      s7_s <= '0;
+      s8_s <= '0;
     end else if (square_sum[33:30] != 4'd0) begin
-      s7_s <= 16'hFFFF;
+      s8_s <= 16'hFFFF;
     end else begin
-      s7_s <= square_sum[29:14];
+      s8_s <= square_sum[29:14];
     end
   end
 
-  // look up the norm table (stage 8)
-  logic [15:0]           s8_norm;
-  logic [9:0]            s8_slope;
-  logic [9:0]            s8_fraction;
-  logic [2:0][DIR_W-1:0] s8_d;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      s8_norm <= '0;
-      s8_slope <= '0;
-      s8_fraction <= '0;
-      s8_d <= '0;
-    end else begin
-      s8_norm <= norm_table(s7_s[15:10]);
-      s8_slope <= slope_table(s7_s[15:10]);
-      s8_fraction <= s7_s[9:0];
-      s8_d <= s7_d;
-    end
-  end
-
-  // interpolate in two halves (stage 9)
+  // look up the norm table (stage 9)
   logic [15:0]           s9_norm;
-  logic [14:0]           s9_step_high;
-  logic [14:0]           s9_step_low;
+  logic [9:0]            s9_slope;
+  logic [9:0]            s9_fraction;
   logic [2:0][DIR_W-1:0] s9_d;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       s9_norm <= '0;
-      s9_step_high <= '0;
-      s9_step_low <= '0;
+      s9_slope <= '0;
+      s9_fraction <= '0;
       s9_d <= '0;
     end else begin
-      s9_norm <= s8_norm;
-      s9_step_high <= s8_slope * s8_fraction[9:5];
-      s9_step_low <= s8_slope * s8_fraction[4:0];
+      s9_norm <= norm_table(s8_s[15:10]);
+      s9_slope <= slope_table(s8_s[15:10]);
+      s9_fraction <= s8_s[9:0];
       s9_d <= s8_d;
+    end
+  end
+
+  // interpolate in two halves (stage 10)
+  logic [15:0]           s10_norm;
+  logic [14:0]           s10_step_high;
+  logic [14:0]           s10_step_low;
+  logic [2:0][DIR_W-1:0] s10_d;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s10_norm <= '0;
+      s10_step_high <= '0;
+      s10_step_low <= '0;
+      s10_d <= '0;
+    end else begin
+      s10_norm <= s9_norm;
+      s10_step_high <= s9_slope * s9_fraction[9:5];
+      s10_step_low <= s9_slope * s9_fraction[4:0];
+      s10_d <= s9_d;
     end
   end
 
@@ -670,10 +718,10 @@ module rce_raygen
       ray_pipe <= (PIPES > 1) ? out_pipe[0] : 1'b0;
       ray_pixel_x <= out_u;
       ray_pixel_y <= out_v;
-      ray_dir_x <= s9_d[0];
-      ray_dir_y <= s9_d[1];
-      ray_dir_z <= s9_d[2];
-      ray_inv_norm <= s9_norm - 16'(({s9_step_high, 5'd0} + 20'(s9_step_low)) >> 10);
+      ray_dir_x <= s10_d[0];
+      ray_dir_y <= s10_d[1];
+      ray_dir_z <= s10_d[2];
+      ray_inv_norm <= s10_norm - 16'(({s10_step_high, 5'd0} + 20'(s10_step_low)) >> 10);
     end
   end
 

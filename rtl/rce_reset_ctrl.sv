@@ -16,8 +16,7 @@ module rce_reset_ctrl
   // core domain
   output logic              core_stop,
   output logic              core_stop_next,
-  output logic [CLUSTERS:0] partition_rst_n,
-  output logic              unit_rst_n,
+  output logic              tree_rst_n,
   output logic              fabric_seen_n,
 
   // fabric domain
@@ -36,6 +35,7 @@ module rce_reset_ctrl
   logic [1:0] state_next;
   logic [3:0] hold_count;
   logic       hold_done;
+  logic       stop_soon;
   logic       view_source_n;
 
   // synchronize both pins in both domains
@@ -95,10 +95,8 @@ module rce_reset_ctrl
     if (!both_n) begin
       state <= HOLD;
       hold_count <= '0;
-      core_stop <= 1'b1;
     end else begin
       state <= state_next;
-      core_stop <= state_next != RUN;
       if (state != HOLD) begin
         hold_count <= '0;
       end else if (!hold_done) begin
@@ -107,17 +105,19 @@ module rce_reset_ctrl
     end
   end
 
-  // Ahead of the stop register, for credit outputs that must be low in the
-  // first cycle of the drain. It stays high one cycle too long on leaving
-  // the hold, while every unit is still in reset.
-  assign core_stop_next = !core_pin_n || (state != RUN);
+  // The stop ahead of the drain state, for credit outputs that must be low
+  // in the first cycle of the drain. It stays high one cycle too long on
+  // leaving the hold, while every unit is still in reset.
+  assign stop_soon = !core_pin_n || (state != RUN);
 
-  // Distribute the reset through one stage here and one at each receiver,
-  // so every core register leaves reset in the same cycle.
+  // Send the drain state and the reset through one register here and one
+  // beside their users, so the units see the drain two cycles after this
+  // controller and every core register leaves reset in the same cycle.
   always_ff @(posedge core_clk) begin
-    partition_rst_n <= {(CLUSTERS + 1){state != HOLD}};
-    unit_rst_n <= state != HOLD;
-    view_source_n <= unit_rst_n;
+    core_stop <= state != RUN;
+    core_stop_next <= stop_soon;
+    tree_rst_n <= state != HOLD;
+    view_source_n <= tree_rst_n;
   end
 
 endmodule

@@ -139,13 +139,43 @@ module rce_writer
 
   assign queue_pop = grant;
 
-  // compute the pixel address
+  // Register the frame start and configuration here, because the copy is
+  // placed at the far end of the strip. The width has a second copy for the
+  // address multipliers, to halve its load.
+  logic                    start;
+  logic [PIXEL_W-1:0]      width;
+  logic [PIXEL_W-1:0]      row_width;
+  logic [PIXEL_W-1:0]      height;
+  logic [WORD_ADDR_W-1:0]  base;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start <= 1'b0;
+      width <= '0;
+      row_width <= '0;
+      height <= '0;
+      base <= '0;
+    end else begin
+      start <= frame_start;
+      width <= frame_width;
+      row_width <= frame_width;
+      height <= frame_height;
+      base <= frame_base;
+    end
+  end
+
+  // Compute the pixel address. The row product is split into three slices
+  // of y, at bits 4 and 8, whose products are added with the start at the
+  // pair queue, so that no stage holds more than a 4 x 11 multiply.
   logic [PIXEL_W-1:0]        stage1_x;
   logic [PIXEL_W-1:0]        stage1_y;
   logic [RESULT_W-1:0]       stage1_data;
-  logic [PIXEL_INDEX_W-1:0]  stage2_row;
+  logic [PIXEL_INDEX_W-1:0]  stage2_row_low;
+  logic [PIXEL_INDEX_W-1:0]  stage2_row_middle;
+  logic [PIXEL_INDEX_W-1:0]  stage2_row_high;
   logic [WORD_ADDR_W-1:0]    stage2_start;
   logic [RESULT_W-1:0]       stage2_data;
+  logic [WORD_ADDR_W-1:0]    stage2_word;
   logic [RECORD_W-1:0]       selected;
 
   assign selected = queue_head[grant_index];
@@ -157,7 +187,9 @@ module rce_writer
       stage1_y <= '0;
       stage1_data <= '0;
       stage2_valid <= 1'b0;
-      stage2_row <= '0;
+      stage2_row_low <= '0;
+      stage2_row_middle <= '0;
+      stage2_row_high <= '0;
       stage2_start <= '0;
       stage2_data <= '0;
     end else begin
@@ -167,19 +199,22 @@ module rce_writer
       end
       stage2_valid <= stage1_valid && !stop;
       if (stage1_valid) begin
-        stage2_row <= stage1_y * frame_width;
-        stage2_start <= frame_base + WORD_ADDR_W'(stage1_x);
+        stage2_row_low <= PIXEL_INDEX_W'(stage1_y[3:0]) * PIXEL_INDEX_W'(row_width);
+        stage2_row_middle <= PIXEL_INDEX_W'(stage1_y[7:4]) * PIXEL_INDEX_W'(row_width);
+        stage2_row_high <= PIXEL_INDEX_W'(stage1_y[PIXEL_W-1:8]) * PIXEL_INDEX_W'(row_width);
+        stage2_start <= base + WORD_ADDR_W'(stage1_x);
         stage2_data <= stage1_data;
       end
     end
   end
 
+  assign stage2_word = stage2_start + WORD_ADDR_W'(stage2_row_low) + (WORD_ADDR_W'(stage2_row_middle) << 4)
+                       + (WORD_ADDR_W'(stage2_row_high) << 8);
+
   // queue address and data together
   logic                    pair_ready;
   logic [PAIR_W-1:0]       pair_head;
   logic                    pair_pop;
-  logic [WORD_ADDR_W-1:0]  pair_word;
-  logic [RESULT_W-1:0]     pair_data;
 
   rce_fifo #(
     .WIDTH (PAIR_W),
@@ -189,14 +224,41 @@ module rce_writer
     .rst_n     (reset_n),
     .test_mode (test_mode),
     .push      (stage2_valid && !stop),
-    .push_data ({stage2_start + WORD_ADDR_W'(stage2_row), stage2_data}),
+    .push_data ({stage2_word, stage2_data}),
     .pop       (pair_pop),
     .head_data (pair_head),
     .not_empty (pair_ready),
     .count     (pair_count)
   );
 
-  assign {pair_word, pair_data} = pair_head;
+  // Hold two pairs ahead of the output stage. The pair queue pops on the
+  // registered hold count, so the ready inputs reach only the hold and the
+  // output stage, not the queue's pointers and count.
+  logic                    held_ready;
+  logic [PAIR_W-1:0]       held_head;
+  logic                    held_pop;
+  logic [1:0]              held_count;
+  logic [WORD_ADDR_W-1:0]  pair_word;
+  logic [RESULT_W-1:0]     pair_data;
+
+  assign pair_pop = pair_ready && !stop && (held_count != 2'd2);
+
+  rce_fifo #(
+    .WIDTH (PAIR_W),
+    .DEPTH (2)
+  ) u_held (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .test_mode (test_mode),
+    .push      (pair_pop),
+    .push_data (pair_head),
+    .pop       (held_pop),
+    .head_data (held_head),
+    .not_empty (held_ready),
+    .count     (held_count)
+  );
+
+  assign {pair_word, pair_data} = held_head;
 
   // Output stage. Address and data are raised together and each is held
   // until its ready. A drain raises nothing new.
@@ -204,11 +266,11 @@ module rce_writer
   logic output_clk;
 
   assign output_free = (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready);
-  assign pair_pop = output_free && pair_ready && !stop;
+  assign held_pop = output_free && held_ready && !stop;
 
   rce_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (pair_pop || !reset_n),
+    .enable    (held_pop || !reset_n),
     .test_mode (test_mode),
     .gated_clk (output_clk)
   );
@@ -234,7 +296,7 @@ module rce_writer
     if (!reset_n) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
-    end else if (pair_pop) begin
+    end else if (held_pop) begin
       axi_awvalid <= 1'b1;
       axi_wvalid <= 1'b1;
     end else begin
@@ -289,9 +351,16 @@ module rce_writer
     end
   end
 
-  // Frame progress. The comparison with the pixel count is registered, so
-  // the done check waits one cycle more after a start.
-  logic [PIXEL_INDEX_W-1:0] frame_pixels;
+  // Frame progress. The pixel count of the frame is formed over two
+  // stages from three slices of the height, and its comparison with the
+  // response count is registered. The done check is therefore armed only
+  // in the third cycle after the local start, when the comparison first
+  // sees the count of the new size.
+  logic [PIXEL_INDEX_W-1:0] pixels_low;
+  logic [PIXEL_INDEX_W-1:0] pixels_middle;
+  logic [PIXEL_INDEX_W-1:0] pixels_high;
+  logic [PIXEL_INDEX_W-1:0] pixels_total;
+  logic                     start_seen;
   logic                     active;
   logic                     armed;
   logic                     at_total;
@@ -301,23 +370,31 @@ module rce_writer
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      frame_pixels <= '0;
+      pixels_low <= '0;
+      pixels_middle <= '0;
+      pixels_high <= '0;
+      pixels_total <= '0;
       pixels_done <= '0;
+      start_seen <= 1'b0;
       active <= 1'b0;
       armed <= 1'b0;
       at_total <= 1'b0;
       frame_done <= 1'b0;
     end else begin
-      frame_pixels <= frame_width * frame_height;
-      at_total <= pixels_done == frame_pixels;
-      armed <= active && !frame_start && !complete;
+      pixels_low <= PIXEL_INDEX_W'(height[3:0]) * PIXEL_INDEX_W'(width);
+      pixels_middle <= PIXEL_INDEX_W'(height[7:4]) * PIXEL_INDEX_W'(width);
+      pixels_high <= PIXEL_INDEX_W'(height[PIXEL_W-1:8]) * PIXEL_INDEX_W'(width);
+      pixels_total <= pixels_low + (pixels_middle << 4) + (pixels_high << 8);
+      at_total <= pixels_done == pixels_total;
+      start_seen <= start;
+      armed <= active && !start && !start_seen && !complete;
       frame_done <= complete;
-      if (frame_start) begin
+      if (start) begin
         pixels_done <= '0;
       end else if (b_valid) begin
         pixels_done <= pixels_done + 1'b1;
       end
-      if (frame_start) begin
+      if (start) begin
         active <= 1'b1;
       end else if (complete) begin
         active <= 1'b0;
