@@ -10,6 +10,7 @@ include tools/flow.mk
 include tools/ci.mk
 -include model/Makefile.model
 -include tools/sim.mk
+-include tools/flat.mk
 
 .PHONY: check-floorplan
 check-floorplan:
@@ -32,10 +33,12 @@ ci-model:
 ci-signoff:
 	@for level in $(LEVELS); do \
 	  echo "== sign-off quick groups of $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff_$$level || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/signoff_$$level || exit 1; \
 	done
 
-ci-flow: place-hash place-cluster place-top
+# The top is placed on views of the placed partitions, which CI does not route
+ci-flow:
+	$(MAKE) --no-print-directory VIEW_STAGE=place place-hash place-cluster place-top
 
 ci-early:
 	@for level in $(LEVELS); do \
@@ -53,9 +56,21 @@ ci-equiv:
 	    || exit 1; \
 	done
 
-# Layout picture of the placed top for the README
+# Layout picture of a placed or routed level for the README. Standard
+# cells are smaller than a pixel at 800 pixels across and would not be
+# drawn, so the picture is drawn four times as wide and scaled down.
+PICTURE_LEVEL ?= rce_top
+PICTURE_STAGE ?= placed
+PICTURE_LEFS = $(if $(filter rce_top,$(PICTURE_LEVEL)),build/rce_cluster/abstract/rce_cluster.lef build/rce_hash/abstract/rce_hash.lef)
+PICTURE_DEF = $(if $(filter routed,$(PICTURE_STAGE)),build/$(PICTURE_LEVEL)/results/asap7/$(PICTURE_LEVEL)/base/6_final.def,build/$(PICTURE_LEVEL)/placed.def)
+PICTURE_NAME = $(PICTURE_LEVEL)_$(PICTURE_STAGE)
+
 .PHONY: picture
 picture:
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_FILE=build/rce_top/placed.def \
-	  EXTRA_LEFS="build/rce_cluster/abstract/rce_cluster.lef build/rce_hash/abstract/rce_hash.lef" \
-	  IMAGE=doc/images/rce_top_placed.png openroad -exit -no_init -no_splash flow/picture.tcl > build/picture.log 2>&1
+	@mkdir -p build/picture doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(PICTURE_DEF) SHOW_WIRES=$(if $(filter routed,$(PICTURE_STAGE)),1,0) \
+	  EXTRA_LEFS="$(PICTURE_LEFS)" IMAGE=build/picture/$(PICTURE_NAME).png IMAGE_WIDTH=3200 \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > build/picture/$(PICTURE_NAME).log 2>&1 \
+	  || { tail -5 build/picture/$(PICTURE_NAME).log; exit 1; }
+	magick build/picture/$(PICTURE_NAME).png -resize 800x800 -colors 128 doc/images/$(PICTURE_NAME).png
+	@echo "picture: doc/images/$(PICTURE_NAME).png from $(PICTURE_DEF)"

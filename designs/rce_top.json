@@ -82,7 +82,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload +seed=1",
-      "+test=cases +case=plane,oblique_thin_wall,smallest_positive +seed=2",
+      "+test=cases +case=plane,oblique_thin_wall,smallest_positive,result_order,norm_sweep +seed=2",
       "+test=cases +case=entry_surface,block_faces,corner_partial +seed=3",
       "+test=cases +case=frames,hash_buckets,x_corridor +seed=4 +reinsert=1",
       "+test=cases +case=random_scene,volume_edge,wide_angle +seed=5 +reinsert=1",

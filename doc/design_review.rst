@@ -82,7 +82,9 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - Toggles and held data clear only while both resets are asserted, and
        a receiver in reset follows its synchronizer without a load.
      - top ``reset_fabric`` and ``reset_sweep`` (each cycle of a
-       configuration and a status transfer)
+       configuration and a status transfer), and every start in the top
+       bench, which is followed at once by a FRAME_BASE write that must
+       wait 2 to 4 cycles and leave the frame unchanged
    * - R8
      - The synchronous reset cannot reach registers behind a closed clock
        gate, so a tag entry keeps a random filling bit and the pipeline

@@ -625,6 +625,25 @@ def case_wide_angle(eco):
     return case
 
 
+def case_norm_sweep(eco):
+    case = Case("norm_sweep", "rays from the axis out to a slope near 2 and beyond the clamp, through every segment of the norm table", eco)
+    trunc = 4
+    offset = (-200, -26, -100)
+    scene = shifted(room((-44, -36, -30), (100, 36, 24)), offset)
+    eye = tuple(c + 8 * o for c, o in zip((-2, 3, 4), offset))
+
+    # the principal point at the frame corner gives slopes from 0 to 1.98
+    config = base_config(**camera(64, 8, 32, 16, cx=0, cy=0), origin=tuple(q8(c) for c in eye), t_near=q8(2),
+                         t_far=q8(80), trunc_step=q8(3), trunc_value=trunc * VOXEL_UNIT)
+    wall_case(case, scene, moved_block((-7, -6, -5), offset), moved_block((13, 5, 4), offset), trunc, config)
+    frame = case.run_frame()
+    segments = {min((ray.a * ray.a + ray.b * ray.b) >> 14, 65535) >> 10 for ray in frame.rays}
+    missing = sorted(set(range(64)) - segments)
+    print(f"  norm table segments reached: {len(segments)}, missing {missing}")
+    assert not missing
+    return case
+
+
 def corner_groups(config, volume, ray):
     """The eight-block groups of a ray's samples that sit on a block corner."""
     march = ref.march_ray(config, volume, ray.direction, ray.inv_norm, trace=True)
@@ -763,6 +782,19 @@ def case_reset_tile(eco):
     return case
 
 
+def case_result_order(eco):
+    case = Case("result_order", "eight tiles with rays that end at once, one tile for each pipeline", eco)
+
+    # t_far short of t_near ends every ray on its first step without a
+    # probe, so both pipelines of a cluster hold results at the same time
+    config = base_config(**camera(64, 8, 32, 32), t_near=q8(27), t_far=q8(26),
+                         trunc_step=q8(1.5), trunc_value=4 * VOXEL_UNIT)
+    case.configure(config)
+    frame = case.run_frame()
+    assert all(march.steps == 1 and not march.blocks for march in frame.marches)
+    return case
+
+
 def case_smallest_positive(eco):
     case = Case("smallest_positive", "voxel layers at +1 and at 0 in front of a surface, met from outside and inside", eco)
     trunc = 4
@@ -878,10 +910,12 @@ CASES = {
     "workload": case_workload,
     "volume_edge": case_volume_edge,
     "wide_angle": case_wide_angle,
+    "norm_sweep": case_norm_sweep,
     "corner_pressure": case_corner_pressure,
     "lookup_race": case_lookup_race,
     "unallocated_insert": case_unallocated_insert,
     "reset_tile": case_reset_tile,
+    "result_order": case_result_order,
     "smallest_positive": case_smallest_positive,
     "corner_partial": case_corner_partial,
     "x_corridor": case_x_corridor,

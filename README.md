@@ -56,7 +56,7 @@ signs a level off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design, bench and mutants of every level, the flow through placement, early sign-off, floorplan, stage and equivalence checks |
+| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants of every level, the flow through placement, early sign-off, floorplan, stage and equivalence checks |
 | `make place-hash`, `place-cluster`, `place-top` | synthesis and layout through placement (the top builds the partitions and their abstracts first) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f tools/sim.mk bench-top`, `bench-hash` | the testbenches |
