@@ -1,87 +1,8 @@
-# Macro placement
+# Top macro placement
 
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_x0 [ord::dbu_to_microns [$core xMin]]
-set core_y0 [ord::dbu_to_microns [$core yMin]]
-set core_x1 [ord::dbu_to_microns [$core xMax]]
-set core_y1 [ord::dbu_to_microns [$core yMax]]
-set row_height 0.27
-set site_width 0.054
-
-# Macro instances of one master, in name order (pipeline, then bank)
-proc macros_of {master_name} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [list [$inst getName] $inst]
-    }
-  }
-  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
-}
-
-proc snap {value grid} {
-  return [format %.3f [expr {round($value / $grid) * $grid}]]
-}
-
-proc place_locked {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus LOCKED
-  puts "macros: [$inst getName] at $x $y $orientation"
-}
+source $::env(FLOW_SCRIPTS)/macro_common.tcl
 
 switch $::env(DESIGN_NAME) {
-  rce_hash {
-    # Two columns of four banks, back to back in the middle of the core.
-    # The west column faces west (R0), the east column faces east (MY).
-    set banks [macros_of fakeram_256x128]
-    set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
-    set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
-    set middle [snap [expr {($core_x0 + $core_x1) / 2}] $site_width]
-    set bottom [snap [expr {($core_y0 + $core_y1 - 4 * $bank_height) / 2}] $row_height]
-    foreach bank $banks column {0 0 0 0 1 1 1 1} row {0 1 2 3 0 1 2 3} {
-      set y [format %.3f [expr {$bottom + $row * $bank_height}]]
-      if {$column == 0} {
-        place_locked $bank [format %.3f [expr {$middle - $bank_width}]] $y R0
-      } else {
-        place_locked $bank $middle $y MY
-      }
-    }
-  }
-
-  rce_cluster {
-    # Eight banks in one row along the south edge, in back-to-back pairs
-    # whose pins face the logic channels between the pairs. Banks 0 to 3
-    # serve pipeline 0 (west), 4 to 7 pipeline 1 (east).
-    set banks [macros_of fakeram_256x128]
-    set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
-    set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
-    set pairs [expr {[llength $banks] / 2}]
-    set channel [expr {($core_x1 - $core_x0 - 2 * $pairs * $bank_width) / $pairs}]
-    set bottom [snap [expr {$core_y0 + 1.08}] $row_height]
-    for {set pair 0} {$pair < $pairs} {incr pair} {
-      set left [snap [expr {$core_x0 + $channel / 2 + $pair * (2 * $bank_width + $channel)}] $site_width]
-      place_locked [lindex $banks [expr {2 * $pair}]] $left $bottom R0
-      place_locked [lindex $banks [expr {2 * $pair + 1}]] [format %.3f [expr {$left + $bank_width}]] $bottom MY
-    }
-
-    # Three ray-state files per pipeline in a row above its banks, facing west
-    set files [macros_of fakeregfile_32x46]
-    set file_width [ord::dbu_to_microns [[[lindex $files 0] getMaster] getWidth]]
-    set file_y [snap [expr {$bottom + $bank_height + 6.0}] $row_height]
-    set half [expr {($core_x1 - $core_x0) / 2}]
-    set per_pipe [expr {[llength $files] / 2}]
-    set index 0
-    foreach file $files {
-      set pipe [expr {$index / $per_pipe}]
-      set slot [expr {$index % $per_pipe}]
-      set step [expr {$half / $per_pipe}]
-      set x [snap [expr {$core_x0 + $pipe * $half + ($slot + 0.5) * $step - $file_width / 2}] $site_width]
-      place_locked $file $x $file_y R0
-      incr index
-    }
-  }
-
   rce_top {
     # Partitions in the middle band: clusters 0 and 2 west, the hash in the
     # middle, clusters 1 and 3 east and mirrored about the y axis, so that
@@ -90,7 +11,7 @@ switch $::env(DESIGN_NAME) {
     # (pitch 0.048 um, offset 0.012 um) and the rows stay on their grid.
     set track 0.048
     set channel 12.0
-    set south_strip 19.44
+    set south_strip 27.0
     set cluster [lindex [macros_of rce_cluster] 0]
     set hash [lindex [macros_of rce_hash] 0]
     set cluster_width [ord::dbu_to_microns [[$cluster getMaster] getWidth]]
@@ -109,7 +30,8 @@ switch $::env(DESIGN_NAME) {
     set hash_x [on_track [expr {$west_x + $cluster_width + $channel}] 0.0]
     set mirror_offset [expr {fmod(fmod(0.024 - $cluster_width, $track) + $track, $track)}]
     set east_x [on_track [expr {$hash_x + $hash_width + $channel}] $mirror_offset]
-    set low_y [format %.3f [expr {$core_y0 + $south_strip}]]
+    # The M4 pins need the lower origins on the track pitch too
+    set low_y [on_track [expr {$core_y0 + $south_strip}] 0.0]
     set high_y [format %.3f [expr {$low_y + $hash_height - $cluster_height}]]
 
     foreach {name x y orientation} [list \
@@ -124,25 +46,21 @@ switch $::env(DESIGN_NAME) {
       [expr {$hash_x - $west_x - $cluster_width}] [expr {$east_x - $hash_x - $hash_width}] \
       [expr {$high_y - $low_y - $cluster_height}]]
 
-    # Keep logic out of the channels between partitions. The blockages are
-    # soft, so repair can still put buffers there.
-    proc soft_blockage {block x0 y0 x1 y1} {
-      set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-      $blockage setSoft
-    }
-    set top_y [expr {$low_y + $hash_height}]
-    soft_blockage $block [expr {$west_x + $cluster_width}] $low_y $hash_x $top_y
-    soft_blockage $block [expr {$hash_x + $hash_width}] $low_y $east_x $top_y
-    soft_blockage $block $west_x [expr {$low_y + $cluster_height}] [expr {$west_x + $cluster_width}] $high_y
-    soft_blockage $block $east_x [expr {$low_y + $cluster_height}] [expr {$east_x + $cluster_width}] $high_y
-
-    # Regions of the top's own units, each at about half density: ray
-    # generator with the core copy of the configuration, fetch and writer
-    # side by side in the north strip, the last two under their AXI pins,
-    # control and resets in the south strip, and the keyframe
-    # stages at its two ends, next to their pins
+    # The channels get no placement blockage. All top logic has a region,
+    # so only buffers and free cells reach a channel, and the detailed
+    # placer moves a cell out of even a soft blockage, which sent channel
+    # buffers to the side margins, 200 um from their nets.
     set north_y [expr {$low_y + $hash_height}]
+
+    # Regions of the top's own units. Repair puts no buffer inside a region
+    # that its cell is not a member of, so the regions leave lanes for
+    # buffers: 5 um along the bottom of the north strip, over the
+    # partitions' pins, 5 um along the top of the south strip, and 3 um
+    # between neighbours.
+    set lane 5.0
+    set gap 1.5
+    set north_bottom [expr {$north_y + 1.0 + $lane}]
+
     proc add_region {block name box patterns} {
       set region [odb::dbRegion_create $block $name]
       $region setRegionType INCLUSIVE
@@ -155,8 +73,10 @@ switch $::env(DESIGN_NAME) {
         if {[$inst getGroup] ne "NULL"} {
           continue
         }
+        # Match the name without the escapes of its bus brackets
+        set inst_name [string map {\\ {}} [$inst getName]]
         foreach pattern $patterns {
-          if {[string match $pattern [$inst getName]]} {
+          if {[string match $pattern $inst_name]} {
             $group addInst $inst
             incr count
             break
@@ -165,15 +85,175 @@ switch $::env(DESIGN_NAME) {
       }
       puts "macros: region $name holds $count cells"
     }
-    set raygen_x [expr {$west_x + 183.0}]
-    set fetch_x [expr {$raygen_x + 65.0}]
-    set writer_x [expr {$fetch_x + 150.0}]
-    add_region $block raygen [list $west_x $north_y $raygen_x $core_y1] {u_raygen.* u_control.config_copy*}
-    add_region $block fetch [list $raygen_x $north_y $fetch_x $core_y1] {u_fetch.*}
-    add_region $block writer [list $fetch_x $north_y $writer_x $core_y1] {u_writer.*}
-    add_region $block south [list $core_x0 $core_y0 $core_x1 $low_y] {u_control.* u_reset.*}
-    add_region $block keyframe_in [list $core_x0 $core_y0 [expr {$west_x + 40.0}] $low_y] {u_keyframe.stage1*}
-    add_region $block keyframe_out [list [expr {$east_x + $cluster_width - 40.0}] $core_y0 $core_x1 $low_y] {u_keyframe.stage2*}
+
+    # North strip: the fetch unit and the core copy of the configuration
+    # above the hash, under the read port's pins, with the ray generator to
+    # the west and the writer to the east. The fill, ray and configuration
+    # buses then fan out to both cluster columns from the middle, and each
+    # unit fills the whole height of the strip. The reset and drain copies
+    # of each unit stand in its region. The ray generator and the writer
+    # get 100 um each, because wider units leave narrower link regions,
+    # whose buses to clusters 2 and 3 then run along the middle channels
+    # instead of dropping over clusters 0 and 1.
+    set fetch_x0 [expr {$hash_x - 4.0}]
+    set fetch_x1 [expr {$hash_x + $hash_width + 4.0}]
+    set raygen_x0 [expr {$fetch_x0 - 100.0}]
+    set writer_x1 [expr {$fetch_x1 + 100.0}]
+    add_region $block fetch [list [expr {$fetch_x0 + $gap}] $north_bottom [expr {$fetch_x1 - $gap}] $core_y1] \
+      {u_fetch.* u_control.config_copy* fetch_*}
+    add_region $block raygen [list [expr {$raygen_x0 + $gap}] $north_bottom [expr {$fetch_x0 - $gap}] $core_y1] \
+      {u_raygen.* raygen_*}
+    add_region $block writer [list [expr {$fetch_x1 + $gap}] $north_bottom [expr {$writer_x1 - $gap}] $core_y1] \
+      {u_writer.* writer_*}
+
+    # The link registers of each cluster, which copy the north-edge buses
+    # once more, stand in the north strip over the outer part of their
+    # cluster column, between the units and the cluster's pins. Those of
+    # clusters 2 and 3 drop to their pins on M7 over clusters 0 and 1. A
+    # register joins by name, or by a pin of the cluster at most one cell
+    # from its data input or output.
+    foreach {name x0 x1 clusters} [list \
+        link_west $west_x $raygen_x0 {0 2} \
+        link_east $writer_x1 [expr {$east_x + $cluster_width}] {1 3}] {
+      set patterns {}
+      foreach cluster $clusters {
+        lappend patterns "g_link\\\[$cluster\\\].*"
+      }
+      add_region $block $name [list [expr {$x0 + $gap}] $north_bottom [expr {$x1 - $gap}] $core_y1] $patterns
+      set group [$block findGroup $name]
+      set count 0
+      foreach cluster $clusters {
+        foreach pin [[$block findInst u_cluster$cluster] getITerms] {
+          set net [$pin getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+          }
+          # Registers on the pin's net, or one cell away, such as an output
+          # inverter or the gate of a synchronous reset
+          set nets [list $net]
+          foreach other [$net getITerms] {
+            set master [[$other getInst] getMaster]
+            if {[$master getType] eq "CORE" && ![$master isSequential]} {
+              foreach next [[$other getInst] getITerms] {
+                if {[$next getNet] ne "NULL" && [$next getNet] ne $net && [[$next getNet] getSigType] eq "SIGNAL"} {
+                  lappend nets [$next getNet]
+                }
+              }
+            }
+          }
+          foreach candidate $nets {
+            foreach other [$candidate getITerms] {
+              set inst [$other getInst]
+              if {[$inst getGroup] eq "NULL" && [[$inst getMaster] isSequential]
+                  && [[$other getMTerm] getName] in {D Q QN} && ![string match u_* [$inst getName]]} {
+                $group addInst $inst
+                incr count
+              }
+            }
+          }
+        }
+      }
+      puts "macros: region $name takes $count registers by their cluster pins"
+    }
+
+    # South strip: control and resets in the middle, over the AHB pins and
+    # the clock, and the keyframe stages at its two ends, next to their pins
+    set south_top [expr {$low_y - 1.0 - $lane}]
+    set middle [expr {($core_x0 + $core_x1) / 2}]
+    # The later half of the configuration fields (the last four rotation
+    # entries, the origin, the depths and the truncation) stands east of
+    # the hash, so that the 437 bits of held data climb to the north strip
+    # through both vertical channels rather than through the west one,
+    # under the AHB pins, alone.
+    set fields_x0 [expr {$hash_x + $hash_width + $gap}]
+    add_region $block fields [list $fields_x0 $core_y0 [expr {$middle + 100.0}] $south_top] \
+      {{u_control.g_field\[1[3-9]\]*} {u_control.g_field\[2[0-3]\]*}}
+    add_region $block south [list [expr {$middle - 100.0}] $core_y0 [expr {$fields_x0 - $gap}] $south_top] \
+      {u_control.* u_reset.* control_*}
+    add_region $block keyframe_in [list $core_x0 $core_y0 [expr {$west_x + 20.0}] $south_top] {u_keyframe.stage1*}
+    add_region $block keyframe_out [list [expr {$east_x + $cluster_width - 20.0}] $core_y0 $core_x1 $south_top] {u_keyframe.stage2*}
+
+    # East margin: the insert queue and its reset synchronizer beside the
+    # insert pins, at the east end of the channel between clusters 1 and 3.
+    # In the channel beside the hash the queue crowded out the wires that
+    # climb past the hash to the north strip.
+    set east_edge [expr {$east_x + $cluster_width}]
+    set channel_y [expr {($low_y + $cluster_height + $high_y) / 2}]
+    add_region $block insert [list [expr {$east_edge + $gap}] [expr {$channel_y - 15.0}] $core_x1 [expr {$channel_y + 15.0}]] \
+      {insert_* u_insert_pin.*}
+
+    # A clock gate that synthesis left at the top joins the region of most
+    # of the registers that it clocks
+    set gates 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set votes [dict create]
+      set loads 0
+      foreach pin [$inst getITerms] {
+        if {[$pin getIoType] ne "OUTPUT" || [$pin getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$pin getNet] getITerms] {
+          if {[$sink getInst] eq $inst} {
+            continue
+          }
+          incr loads
+          if {[[$sink getInst] getGroup] ne "NULL"} {
+            dict incr votes [[[$sink getInst] getGroup] getName]
+          }
+        }
+      }
+      if {![dict size $votes]} {
+        continue
+      }
+      lassign [lsort -stride 2 -index 1 -integer -decreasing $votes] group count
+      if {2 * $count > $loads} {
+        [$block findGroup $group] addInst $inst
+        incr gates
+      }
+    }
+    puts "macros: $gates clock gates join the region of their registers"
+
+    # Synthesis leaves the output inverters of the units' flops and the
+    # glue between units at the top, outside every region. Left free, such
+    # a cell lands at the centre of its loads, which for a bus to all four
+    # clusters is a channel in the middle of the die. A cell joins the
+    # region that drives more than half of its inputs, over passes for
+    # chains. Inputs from ports and partitions vote for no region, so the
+    # glue of the insert port stays free.
+    set joined 1
+    while {$joined} {
+      set joined 0
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+          continue
+        }
+        set votes [dict create]
+        set inputs 0
+        foreach pin [$inst getITerms] {
+          if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+          }
+          incr inputs
+          foreach source [[$pin getNet] getITerms] {
+            if {[$source isOutputSignal] && [[$source getInst] getGroup] ne "NULL"} {
+              dict incr votes [[[$source getInst] getGroup] getName]
+            }
+          }
+        }
+        if {![dict size $votes]} {
+          continue
+        }
+        lassign [lsort -stride 2 -index 1 -integer -decreasing $votes] group count
+        if {2 * $count > $inputs} {
+          [$block findGroup $group] addInst $inst
+          incr joined
+        }
+      }
+      puts "macros: $joined top cells join their driver's region"
+    }
   }
 
   default {

@@ -12,10 +12,10 @@ export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/$(p)/ab
 export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/$(p)/abstract/$(p)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/$(p)/abstract/$(p)_fast.lib)
 
-# Outline: the partitions with 12 um channels, a 19.44 um south strip and a
-# 26.19 um north strip, widened to an aspect of 1.43
-export DIE_AREA = 0 0 556.038 387.99
-export CORE_AREA = 0 0 556.038 387.99
+# Outline: the partitions with 12 um channels, a 27 um south strip and a
+# 54 um north strip, widened to an aspect of 1.40
+export DIE_AREA = 0 0 594.0 423.36
+export CORE_AREA = 0 0 594.0 423.36
 
 # The top routes M1 to M7; M8 and M9 carry power
 export MAX_ROUTING_LAYER = M7
@@ -23,3 +23,18 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 
 # The last two chains are the fabric domain's
 export SCAN_FABRIC_CHAINS = 2
+
+# Placement: no buffering inside global placement. At the top it buffers the
+# long nets between partitions while cells still move, and the density force
+# then pushes those buffers into the empty margins and strips, so that a
+# buffered net winds round the die. Repair after global placement buffers
+# each net along its final route instead.
+export GPL_TIMING_DRIVEN = 0
+
+# Place the cells outside the units' regions after global placement, and
+# have repair buffers join the region they are put in
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/rce_top/free_cells.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/rce_top/join_regions.tcl
+
+# Partition layouts for the GDS merge
+export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/$(p)/results/asap7/$(p)/base/6_final.gds)
