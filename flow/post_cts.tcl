@@ -66,17 +66,25 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# Give each chain head two buffers of its own behind its scan input. In
-# shift the scan ports have no input delay, and routing moved these few
-# paths by more than the hold margin. A larger margin for the whole
-# repair would buffer every link of every chain.
+# Give each register right behind a scan input or a partition's reset
+# input two buffers of its own. In shift these ports have no input delay,
+# and routing moved these few paths by more than the hold margin. A larger
+# margin for the whole repair would buffer every link of every chain. Only
+# buffers and inverters are followed from the port.
 set heads 0
 foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+  set port [$bterm getName]
+  if {$port eq "core_rst_n" && $::env(DESIGN_NAME) ne "rce_top"} {
+    set data_pins {D}
+  } elseif {[string match scan_in* $port]} {
+    set data_pins {SI}
+  } else {
+    continue
+  }
+  if {[$bterm getNet] eq "NULL"} {
     continue
   }
 
-  # Follow the port's buffers down to the scan input they feed
   set nets [list [$bterm getNet]]
   for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
     set next {}
@@ -86,13 +94,14 @@ foreach bterm [$block getBTerms] {
         if {![$iterm isInputSignal] || [$master getType] ne "CORE"} {
           continue
         }
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        if {[$master isSequential] && [[$iterm getMTerm] getName] in $data_pins} {
           set pin [get_pins [$iterm getName]]
           for {set step 0} {$step < 2} {incr step} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name chain_head_hold -net_name chain_head_hold
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name port_hold -net_name port_hold
           }
           incr heads
-        } elseif {![$master isSequential]} {
+        } elseif {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]
+                  || [string match {HB*} [$master getName]]} {
           foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -104,7 +113,13 @@ foreach bterm [$block getBTerms] {
     set nets $next
   }
 }
-puts "post_cts: $heads chain heads buffered"
+puts "post_cts: $heads registers behind scan and reset inputs buffered"
+
+# Buffer the scan enable and test mode nets for slew as well. The
+# functional constraints hold them constant, and repair skips constant nets.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair hold in scan shift as well, and then return to the functional
 # constraints
