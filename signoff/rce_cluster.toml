@@ -72,7 +72,7 @@ load_ff = 10.0
 
 # Power and drop at the typical corner, from the top's workload where
 # u_cluster0 stands, in the same window as the top's. The partition is fed
-# over its M6 supply pins, which the top's M7 straps cross every 21.6 um.
+# over its M6 supply pins, which the top's M7 straps cross every 10.8 um.
 [power]
 mode = "func"
 corner = "TT"

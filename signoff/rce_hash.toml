@@ -79,7 +79,7 @@ load_ff = 10.0
 # whose sustained run probes every port once a cycle, the highest rate
 # that the hash accepts. The window starts after the bucket clear, which
 # ends about 190 ns into the run. The partition is fed over its M6 supply pins, which the
-# top's M7 straps cross every 21.6 um.
+# top's M7 straps cross every 10.8 um.
 [power]
 mode = "func"
 corner = "TT"
