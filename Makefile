@@ -11,6 +11,7 @@ include tools/ci.mk
 -include model/Makefile.model
 -include tools/sim.mk
 -include tools/flat.mk
+-include tools/checks.mk
 
 .PHONY: check-floorplan
 check-floorplan:

@@ -19,6 +19,11 @@ CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
 # Partitions a level's netlist needs beside its own
 level_netlists = $(if $(filter rce_top,$(1)),rce_top rce_hash rce_cluster,$(1))
 
+# Layout netlist of a level. NETLIST_DIR names a folder of copies
+# (LEVEL.v) that is taken as it is, for netlists that are rebuilt meanwhile.
+NETLIST_DIR ?=
+layout_netlist = $(if $(NETLIST_DIR),$(NETLIST_DIR)/$(1).v,$(CHECKS_DIR)/netlists/$(1).v)
+
 .PHONY: reset-x scan-shift slvt FORCE
 
 # Copy the kit's RVT models once for each Vt. The UDPs are kept once, the
@@ -54,7 +59,7 @@ $(CHECKS_DIR)/netlists/%.v: FORCE
 
 # Four-state reset run per level: VIEW=rtl, synth (the synthesis netlist)
 # or layout (the final or latest placed netlist)
-reset_x_netlists = $(if $(filter synth,$(VIEW)),$(foreach level,$(1),build/$(level)/synth.v),$(foreach level,$(1),$(CHECKS_DIR)/netlists/$(level).v))
+reset_x_netlists = $(if $(filter synth,$(VIEW)),$(foreach level,$(1),build/$(level)/synth.v),$(foreach level,$(1),$(call layout_netlist,$(level))))
 reset_x_inputs = $(if $(filter rtl,$(VIEW)),,$(CELL_MODELS) $(call reset_x_netlists,$(sort $(foreach level,$(LEVEL),$(call level_netlists,$(level))))))
 
 reset-x: $(reset_x_inputs)
@@ -68,7 +73,7 @@ reset-x: $(reset_x_inputs)
 	    case $$level in rce_top) parts="rce_top rce_hash rce_cluster";; *) parts=$$level;; esac; \
 	    { echo $(CELL_MODELS); echo $(CHECK_MODELS) | tr ' ' '\n'; echo rtl/rce_pkg.sv; \
 	      for part in $$parts; do \
-	        if [ "$(VIEW)" = synth ]; then echo build/$$part/synth.v; else echo $(CHECKS_DIR)/netlists/$$part.v; fi; \
+	        if [ "$(VIEW)" = synth ]; then echo build/$$part/synth.v; else echo $(call layout_netlist,$$part); fi; \
 	      done; echo tests/reset_x/$${level}_reset_x.sv; } > $$list; \
 	  fi; \
 	  echo "== reset-x $$level ($(VIEW), $$list)"; \
@@ -77,16 +82,16 @@ reset-x: $(reset_x_inputs)
 	  if [ $$status -eq 0 ] && grep -q "^PASS reset_x $$level" $$log; then \
 	    echo "PASS reset-x $$level ($(VIEW))"; \
 	  else \
-	    grep -m5 'ERROR\|FAIL\|rror:' $$log | sed 's/^/   /'; \
+	    grep -m5 'ERROR\|FATAL\|FAIL\|rror:' $$log | sed 's/^/   /'; \
 	    echo "FAIL reset-x $$level ($(VIEW)): simulator exit $$status, $$(grep -c 'ERROR' $$log) errors, log $$log"; fail=1; \
 	  fi; \
 	done; exit $$fail
 
 # Scan shift through every chain of the latest stitched netlist. NETLIST
 # replaces it with the given files, the level's own first.
-scan_shift_netlists = $(if $(NETLIST),$(NETLIST),$(foreach level,$(call level_netlists,$(1)),$(CHECKS_DIR)/netlists/$(level).v))
+scan_shift_netlists = $(if $(NETLIST),$(NETLIST),$(foreach level,$(call level_netlists,$(1)),$(call layout_netlist,$(level))))
 
-scan-shift: $(CELL_MODELS) $(if $(NETLIST),,$(foreach level,$(sort $(foreach level,$(LEVEL),$(call level_netlists,$(level)))),$(CHECKS_DIR)/netlists/$(level).v))
+scan-shift: $(CELL_MODELS) $(if $(NETLIST),,$(foreach level,$(sort $(foreach level,$(LEVEL),$(call level_netlists,$(level)))),$(call layout_netlist,$(level))))
 	@fail=0; for level in $(LEVEL); do \
 	  out=$(CHECKS_DIR)/scan_shift/$$level; mkdir -p $$out; rm -f $$out/scan_shift_dut.svh; \
 	  case $$level in rce_top) files="$(call scan_shift_netlists,rce_top)";; \
@@ -108,9 +113,9 @@ scan-shift: $(CELL_MODELS) $(if $(NETLIST),,$(foreach level,$(sort $(foreach lev
 	  fi; \
 	done; exit $$fail
 
-# SLVT share over the latest view of every level
-slvt_file = $(firstword $(wildcard build/$(1)/results/asap7/$(1)/base/6_final.def build/$(1)/results/asap7/$(1)/base/6_final.v \
-  build/$(1)/routed.def build/$(1)/placed.def build/$(1)/synth.v) build/$(1)/synth.v)
+# SLVT share over the latest view of every level, or over NETLIST_DIR
+slvt_file = $(if $(NETLIST_DIR),$(NETLIST_DIR)/$(1).v,$(firstword $(wildcard build/$(1)/results/asap7/$(1)/base/6_final.def \
+  build/$(1)/results/asap7/$(1)/base/6_final.v build/$(1)/routed.def build/$(1)/placed.def build/$(1)/synth.v) build/$(1)/synth.v))
 SLVT_FILES ?= $(foreach level,$(CHECK_LEVELS),$(call slvt_file,$(level)))
 
 slvt:
