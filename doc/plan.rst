@@ -557,7 +557,10 @@ both AXI masters report nothing outstanding, which depends on the NoC
 alone.
 
 The hold is the internal reset. It lasts at least 16 core cycles and until
-the synchronized pin is released. Three register stages carry it: one in
+the synchronized pin is released. While both resets are seen asserted
+together the hold counter stays at zero, so after both resets its 16
+cycles run from the cycle in which one of the pins is seen released.
+Three register stages carry it: one in
 the controller, one copy beside each partition and top unit, and one at
 the input of the partition or unit. Every core register therefore enters
 and leaves reset in the same cycle. If the fabric reset is
@@ -600,6 +603,10 @@ configuration again without a start.
        which is registered after the hash's ready
      - 265
      - 187.9
+   * - the same after both resets released together, whose hold runs its
+       16 cycles after the release
+     - 279
+     - 197.8
    * - ray credits, 32 for each pipeline, during the bucket clear
      - 32
      - 22.7

@@ -11,7 +11,24 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_(R|L|SL)$")
 SYNC_FIRST = re.compile(r"\.stage1(\$|\[|$)")
+
+# Chain map of the interface page: scan bits, the partition instance whose
+# chains they carry (None for the level's own flops), and the clock
+CHAIN_MAP = {
+    "rce_cluster": [(0, 19, None, "core_clk")],
+    "rce_hash": [(0, 7, None, "core_clk")],
+    "rce_top": [
+        (0, 19, "u_cluster0", "core_clk"),
+        (20, 39, "u_cluster1", "core_clk"),
+        (40, 59, "u_cluster2", "core_clk"),
+        (60, 79, "u_cluster3", "core_clk"),
+        (80, 87, "u_hash", "core_clk"),
+        (88, 101, None, "core_clk"),
+        (102, 103, None, "fabric_clk"),
+    ],
+}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[^\s]")
 
 
@@ -215,12 +232,15 @@ class Tracer:
 
     def trace_module(self, module):
         loads = {}
+        drivers = {}
+        flop_clock = {}
+        sub_pins = {}
         scan_flops = []
         plain_flops = 0
-        submodules = {}
         for master, name, pins in module.instances:
             if SCAN_FLOP.match(master):
                 scan_flops.append(name)
+                flop_clock[name] = pins["CLK"][0] if pins.get("CLK") else None
                 if pins.get("SI"):
                     loads.setdefault(pins["SI"][0], []).append(("flop", name, pins["QN"][0] if pins.get("QN") else None))
             elif PLAIN_FLOP.match(master):
@@ -228,14 +248,31 @@ class Tracer:
             elif BUFFER.match(master) or INVERTER.match(master):
                 if pins.get("A") and pins.get("Y"):
                     loads.setdefault(pins["A"][0], []).append(("buffer", name, pins["Y"][0], bool(INVERTER.match(master))))
+                    drivers[pins["Y"][0]] = pins["A"][0]
+            elif CLOCK_GATE.match(master):
+                if pins.get("CLK") and pins.get("GCLK"):
+                    drivers[pins["GCLK"][0]] = pins["CLK"][0]
             elif master in self.modules:
                 sub = self.modules[master]
+                sub_pins[name] = pins
                 if "scan_in" in sub.ports and "scan_in" in pins:
                     outputs = port_bits(sub, "scan_out", pins.get("scan_out", []))
                     for index, net in port_bits(sub, "scan_in", pins["scan_in"]).items():
                         loads.setdefault(net, []).append(("sub", name, master, index, outputs))
         for left, right in module.assigns:
             loads.setdefault(right, []).append(("buffer", "assign", left, False))
+            drivers[left] = right
+
+        # Follow a clock net back through buffers and clock gates to a port
+        def clock_port(net):
+            seen = set()
+            while net is not None and net not in seen:
+                seen.add(net)
+                base = net.split("[")[0]
+                if module.direction.get(base) == "input":
+                    return net
+                net = drivers.get(net)
+            return "no port"
 
         outputs = {}
         if "scan_out" in module.ranges:
@@ -268,6 +305,9 @@ class Tracer:
             inverted = False
             visited = set()
             last = None
+            passes = []
+            clocks = set()
+            own = 0
             while True:
                 following = successors(net, inverted, {net})
                 if len(following) != 1:
@@ -275,7 +315,7 @@ class Tracer:
                     raise NetlistError(f"{module.name} chain {chain}: the path {what} at net {net} after {length} flops")
                 kind, element, net, inverted = following[0]
                 if kind == "out":
-                    chains[chain] = (element, length, inverted)
+                    chains[chain] = (element, length, inverted, passes, clocks, own)
                     if last and SYNC_FIRST.search(last):
                         self.problems.append(f"{module.name}: chain {chain} ends on the synchronizer stage {last}")
                     break
@@ -287,10 +327,16 @@ class Tracer:
                     visited.add(element)
                     last = element
                     length += 1
+                    own += 1
                     inverted = not inverted
+                    clocks.add(clock_port(flop_clock[element]) if flop_clock[element] else "no clock")
                 else:
                     _, instance, master, index, instance_outputs = element
-                    out_index, sub_length, sub_inverted = self.table(master)["chains"][index]
+                    out_index, sub_length, sub_inverted, _, sub_clocks, _ = self.table(master)["chains"][index]
+                    passes.append((instance, index))
+                    for port in sub_clocks:
+                        pin = sub_pins[instance].get(port.split("[")[0])
+                        clocks.add(clock_port(pin[0]) if pin else f"{instance}.{port} open")
                     if out_index not in instance_outputs:
                         raise NetlistError(f"{module.name} chain {chain}: {instance} scan_out[{out_index}] is open")
                     net = instance_outputs[out_index]
@@ -389,7 +435,7 @@ def main():
 
     problems = list(tracer.problems)
     for name, table in tracer.tables.items():
-        lengths = [length for _, length, _ in table["chains"].values()]
+        lengths = [chain[1] for chain in table["chains"].values()]
         print(f"scan chains: {name} has {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
               f"{table['scan_flops']} scan flops, {table['unchained']} off every chain, "
               f"{table['plain_flops']} flops without scan")
@@ -397,7 +443,7 @@ def main():
             problems.append(f"{name}: {table['unchained']} scan flops are on no chain")
         if table["plain_flops"]:
             problems.append(f"{name}: {table['plain_flops']} flops have no scan input")
-        for chain, (out_bit, length, inverted) in sorted(table["chains"].items()):
+        for chain, (out_bit, length, inverted, passes, clocks, own) in sorted(table["chains"].items()):
             if out_bit != chain:
                 problems.append(f"{name}: scan_in[{chain}] arrives at scan_out[{out_bit}]")
             if length > CHAIN_LIMIT:
@@ -405,12 +451,44 @@ def main():
             if length == 0:
                 problems.append(f"{name}: chain {chain} holds no flop")
 
+    # Hold every traced level to the chain map
+    for name, table in tracer.tables.items():
+        if name not in CHAIN_MAP:
+            problems.append(f"{name}: no chain map for this level")
+            continue
+        expected = {}
+        for first, last, instance, clock in CHAIN_MAP[name]:
+            for bit in range(first, last + 1):
+                expected[bit] = ([(instance, bit - first)] if instance else [], clock)
+        module = modules[name]
+        for port in ("scan_in", "scan_out"):
+            high, low = module.ranges.get(port, (0, 0))
+            width = abs(high - low) + 1 if port in module.ranges else 0
+            if width != len(expected):
+                problems.append(f"{name}: {port} has {width} bits, the chain map {len(expected)}")
+        for chain, (out_bit, length, inverted, passes, clocks, own) in sorted(table["chains"].items()):
+            if chain not in expected:
+                continue
+            path, clock = expected[chain]
+            if passes != path:
+                found = ", ".join(f"{instance} chain {index}" for instance, index in passes) or "own flops"
+                wanted = ", ".join(f"{instance} chain {index}" for instance, index in path) or "own flops"
+                problems.append(f"{name}: chain {chain} runs through {found}, the map says {wanted}")
+            if path and own:
+                problems.append(f"{name}: chain {chain} holds {own} flop{'s' if own > 1 else ''} of {name} "
+                                f"besides {path[0][0]}")
+            if clocks != {clock}:
+                problems.append(f"{name}: chain {chain} is clocked by {', '.join(sorted(clocks))}, the map says {clock}")
+        print(f"scan chains: {name} checked against the chain map ({len(expected)} chains)")
+
     # Report the chains that the bench will shift
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
-    report = [f"{'chain':>5} {'out':>5} {'flops':>6} {'inverts':>7}"]
-    for chain, (out_bit, length, inverted) in sorted(top["chains"].items()):
-        report.append(f"{chain:>5} {out_bit:>5} {length:>6} {'yes' if inverted else 'no':>7}")
+    report = [f"{'chain':>5} {'out':>5} {'flops':>6} {'inverts':>7}  {'clock':<12} through"]
+    for chain, (out_bit, length, inverted, passes, clocks, own) in sorted(top["chains"].items()):
+        through = ", ".join(f"{instance}[{index}]" for instance, index in passes) or "-"
+        report.append(f"{chain:>5} {out_bit:>5} {length:>6} {'yes' if inverted else 'no':>7}  "
+                      f"{' '.join(sorted(clocks)):<12} {through}")
     (out / "chains.txt").write_text("\n".join(report) + "\n")
     print(f"scan chains: table in {out / 'chains.txt'}")
     write_header(out / "scan_shift_dut.svh", modules[options.level], top["chains"])

@@ -154,9 +154,18 @@ def main():
 
     if "rce_top" not in levels:
         print("slvt: no top level given, so the total covers the given levels only")
+
+    # Hold every level to the limit as well, since each is signed off alone
+    failed = False
+    for design, (vt, _, _) in levels.items():
+        if share(vt, "SL") > SLVT_LIMIT:
+            print(f"FAIL slvt: {share(vt, 'SL'):.2f}% SLVT in {design}, limit {SLVT_LIMIT:.0f}%")
+            failed = True
     slvt = share(total, "SL")
     if slvt > SLVT_LIMIT:
         print(f"FAIL slvt: {slvt:.2f}% SLVT over the design, limit {SLVT_LIMIT:.0f}%")
+        failed = True
+    if failed:
         return 1
     print(f"PASS slvt: {slvt:.2f}% SLVT over the design, limit {SLVT_LIMIT:.0f}%")
     return 0

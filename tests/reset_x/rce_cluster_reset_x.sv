@@ -6,12 +6,12 @@ module rce_cluster_reset_x;
 
   import rce_pkg::*;
 
-  // Longest stated reset: both pins low for 3 fabric cycles. The bound after
-  // release is the top's sequence: 5 cycles to the partitions, the 256-row
-  // bucket clear and 2 cycles to the first credit.
+  // Longest stated reset: both pins low together for 20 ns at power-up. The
+  // bound after release is the top's whole sequence, which no cluster output
+  // may outlast.
   localparam real CORE_PERIOD = 0.709;
-  localparam real RESET_NS = 7.5;
-  localparam int SETTLE_CYCLES = 5 + 256 + 2;
+  localparam real RESET_NS = 20.0;
+  localparam int SETTLE_CYCLES = 265;
   localparam int CHECK_CYCLES = 64;
 
   logic core_clk = 1'b0;
@@ -131,6 +131,10 @@ module rce_cluster_reset_x;
     return text;
   endfunction
 
+  function automatic bit on_edge(input real half_periods);
+    return half_periods - $floor(half_periods) < 0.02 || $ceil(half_periods) - half_periods < 0.02;
+  endfunction
+
   int reset_ps;
   real reset_ns;
   int last_unknown = -1;
@@ -139,6 +143,10 @@ module rce_cluster_reset_x;
   initial begin
     reset_ns = RESET_NS;
     if ($value$plusargs("reset_ps=%d", reset_ps)) reset_ns = reset_ps / 1000.0;
+
+    // Refuse a release on a clock edge, which shifts the cycle count by one
+    if (on_edge(reset_ns / (CORE_PERIOD / 2.0)))
+      $fatal(1, "reset_x rce_cluster: a release at %0.3f ns falls on a core clock edge", reset_ns);
     $display("reset_x rce_cluster: core_rst_n low for %0.3f ns, bound %0d cycles, then %0d checked",
              reset_ns, SETTLE_CYCLES, CHECK_CYCLES);
 

@@ -6,12 +6,12 @@ module rce_hash_reset_x;
 
   import rce_pkg::*;
 
-  // Longest stated reset: both pins low for 3 fabric cycles. The bound after
-  // release is the top's sequence: 5 cycles to the partitions, the 256-row
-  // bucket clear and 2 cycles to the first credit.
+  // Longest stated reset: both pins low together for 20 ns at power-up. The
+  // bound after release is the hash's own sequence to insert_ready and the
+  // first probe credit, the 256-row bucket clear included.
   localparam real CORE_PERIOD = 0.709;
-  localparam real RESET_NS = 7.5;
-  localparam int SETTLE_CYCLES = 5 + 256 + 2;
+  localparam real RESET_NS = 20.0;
+  localparam int SETTLE_CYCLES = 259;
   localparam int CHECK_CYCLES = 64;
 
   logic core_clk = 1'b0;
@@ -108,14 +108,24 @@ module rce_hash_reset_x;
     expect_known("insert_overflow", $isunknown(insert_overflow));
   endtask
 
+  function automatic bit on_edge(input real half_periods);
+    return half_periods - $floor(half_periods) < 0.02 || $ceil(half_periods) - half_periods < 0.02;
+  endfunction
+
   int reset_ps;
   real reset_ns;
   int last_unknown = -1;
+  int ready_cycle = -1;
+  int credit_cycle = -1;
   int failures = 0;
 
   initial begin
     reset_ns = RESET_NS;
     if ($value$plusargs("reset_ps=%d", reset_ps)) reset_ns = reset_ps / 1000.0;
+
+    // Refuse a release on a clock edge, which shifts the cycle count by one
+    if (on_edge(reset_ns / (CORE_PERIOD / 2.0)))
+      $fatal(1, "reset_x rce_hash: a release at %0.3f ns falls on a core clock edge", reset_ns);
     $display("reset_x rce_hash: core_rst_n low for %0.3f ns, bound %0d cycles, then %0d checked",
              reset_ns, SETTLE_CYCLES, CHECK_CYCLES);
 
@@ -135,6 +145,8 @@ module rce_hash_reset_x;
       @(negedge core_clk);
       sample_controls();
       if (unknown.size() > 0) last_unknown = cycle;
+      if (ready_cycle < 0 && insert_ready === 1'b1) ready_cycle = cycle;
+      if (credit_cycle < 0 && probe_credit !== 4'b0000 && !$isunknown(probe_credit)) credit_cycle = cycle;
       if (cycle % 64 == 0 || cycle == SETTLE_CYCLES)
         $display("reset_x rce_hash: cycle %0d, %0d control outputs unknown", cycle, unknown.size());
       if (cycle > SETTLE_CYCLES && unknown.size() > 0) begin
@@ -144,6 +156,14 @@ module rce_hash_reset_x;
       end
     end
 
+    // Require insert_ready and the first probe credit within the bound
+    $display("reset_x rce_hash: insert_ready high from cycle %0d, first probe credit in cycle %0d",
+             ready_cycle, credit_cycle);
+    if (ready_cycle < 0 || ready_cycle > SETTLE_CYCLES || credit_cycle < 0 || credit_cycle > SETTLE_CYCLES) begin
+      failures++;
+      $display("reset_x rce_hash: insert_ready or the first probe credit is later than cycle %0d", SETTLE_CYCLES);
+    end
+
     if (failures == 0) begin
       if (last_unknown < 0)
         $display("reset_x rce_hash: control outputs known at release");
@@ -151,8 +171,8 @@ module rce_hash_reset_x;
         $display("reset_x rce_hash: control outputs known from cycle %0d after release", last_unknown + 1);
       $display("PASS reset_x rce_hash");
     end else begin
-      $display("FAIL reset_x rce_hash: %0d failed samples (outputs known at power-up, or unknown after the bound)", failures);
-      $error("control outputs unknown after reset");
+      $display("FAIL reset_x rce_hash: %0d failures (outputs known at power-up, unknown or not ready after the bound)", failures);
+      $error("control outputs unknown or late after reset");
     end
     $finish;
   end
