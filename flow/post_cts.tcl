@@ -66,15 +66,23 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# Give each register right behind a scan input or a partition's reset
-# input two buffers of its own. In shift these ports have no input delay,
-# and routing moved these few paths by more than the hold margin. A larger
-# margin for the whole repair would buffer every link of every chain. Only
-# buffers and inverters are followed from the port.
+# Give each register right behind a scan input, or behind an input that
+# the level's PORT_HOLD_PORTS names, two buffers of its own. In shift these
+# ports have no input delay, and routing moved these few paths by more
+# than the hold margin. A larger margin for the whole repair would buffer
+# every link of every chain. Only buffers and inverters are followed from
+# the port.
+set hold_ports [expr {[info exists ::env(PORT_HOLD_PORTS)] ? $::env(PORT_HOLD_PORTS) : {}}]
 set heads 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {$port eq "core_rst_n" && $::env(DESIGN_NAME) ne "rce_top"} {
+  set named 0
+  foreach pattern $hold_ports {
+    if {[string match $pattern $port]} {
+      set named 1
+    }
+  }
+  if {$named} {
     set data_pins {D}
   } elseif {[string match scan_in* $port]} {
     set data_pins {SI}

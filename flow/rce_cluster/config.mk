@@ -20,3 +20,10 @@ export CORE_AREA = 0 0 207.954 165.24
 # Partitions route M1 to M6 and carry their grid up to M6
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Inputs whose first registers get hold buffers of their own for shift
+export PORT_HOLD_PORTS = core_rst_n ray_*
+
+# The scan enable and test mode trees gained 4% of slew from placement to
+# the routed layout, past the 15% headroom that the other levels keep
+export SLEW_MARGIN = 30

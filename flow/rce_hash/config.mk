@@ -20,3 +20,6 @@ export CORE_AREA = 0 0 66.312 342.36
 # Partitions route M1 to M6 and carry their grid up to M6
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# Inputs whose first registers get hold buffers of their own for shift
+export PORT_HOLD_PORTS = core_rst_n
