@@ -123,11 +123,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "post_cts: $heads registers behind scan and reset inputs buffered"
 
-# Buffer the scan enable and test mode nets for slew as well. The
-# functional constraints hold them constant, and repair skips constant nets.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Buffer the scan enable and test mode nets for slew as well, where the
+# level asks for it. The functional constraints hold them constant, and
+# repair skips constant nets. At the top this repair of the whole design
+# buffered the north strip past what detailed routing could fill.
+if {[info exists ::env(REPAIR_TEST_NETS)] && $::env(REPAIR_TEST_NETS)} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # Repair hold in scan shift as well, and then return to the functional
 # constraints

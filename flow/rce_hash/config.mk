@@ -21,5 +21,8 @@ export CORE_AREA = 0 0 66.312 342.36
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
+# Repair the scan enable and test mode trees after the clock tree
+export REPAIR_TEST_NETS = 1
+
 # Inputs whose first registers get hold buffers of their own for shift
 export PORT_HOLD_PORTS = core_rst_n
