@@ -765,22 +765,27 @@ therefore made lower and the utilization is not lowered: at 1.4 the die is
 estimated cell area and the quick synthesis counts, and the floorplan
 sets the final outline from the synthesized netlists.
 
-The first floorplans set these outlines (die equal to core, no ring):
+The floorplans set these outlines. Die and core are the same at every
+level, since no level has a core ring.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - width x height (um)
+     - die and core, width x height (um)
+     - die area (um2)
      - utilization at the floorplan
    * - rce_cluster
      - 207.954 x 165.24
+     - 34,362.3
      - 63.2%
    * - rce_hash
      - 66.312 x 342.36
+     - 22,702.6
      - 63.0%
    * - rce_top
      - 594.0 x 423.36 (aspect 1.403)
+     - 251,475.8
      - 66.7% with the partitions
 
 The top is larger than the 505 x 361 um above, because its logic grew to
@@ -941,6 +946,16 @@ PIPES stays 2. With the first synthesis counts the design has
 nearest to the requirements' 330,000 cells and 64 SRAMs. With PIPES = 1
 it would have about 180,000 cells and 36 SRAMs. No level exceeds 110,000
 synthesized cells at either value.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0543a77``, the last commit that changed
+``rtl/``. Every level was routed and taken through a whole sign-off run
+from it, with the outlines given under the floorplan (cluster
+207.954 x 165.24 um, hash 66.312 x 342.36 um, top 594.0 x 423.36 um, die
+equal to core). After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and its commit message names it.
 
 Verification
 ------------

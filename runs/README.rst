@@ -2,12 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow. Placed timing is at SS in the func mode,
-with scan flops, clock gates, 5% OCV and the uncertainty, and ideal clocks.
-The top is placed on abstracts of the placed partitions, so its figures are
-estimates. Hold at placement is with ideal clocks and no hold repair. No run
-has reached the clock tree, global routing or detailed routing yet, so
-global-route overflow and router DRC counts do not exist; the overflow
-column gives the placer's final overflow where it was read.
+with scan flops, clock gates, 5% OCV and the uncertainty, and ideal clocks;
+a top placed on partition views gives estimates. Hold at placement is with
+ideal clocks and no hold repair. Routed rows give the flow's global-route
+figure (gcell edges over the adjusted capacity) and the detailed router's
+violations, and the timing of the level's whole sign-off run where one
+exists (every mode and corner, extracted).
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +83,76 @@ column gives the placer's final overflow where it was read.
      - not routed
      - 169,784 um2 with partitions, 79%
 
+   * - ci-2014965
+     - 2014965
+     - rce_hash
+     - placement
+     - +46.3
+     - 0
+     - -6.9 (FF)
+     - not read
+     - not routed
+     - 14,580 um2, 64%
+   * - ci-2014965
+     - 2014965
+     - rce_cluster
+     - placement
+     - +22.9
+     - 0
+     - -7.0 (FF)
+     - not read
+     - not routed
+     - 22,194 um2, 65%
+   * - ci-2014965
+     - 2014965
+     - rce_top
+     - placement
+     - -29.0
+     - -371.0
+     - 0 (FF)
+     - not read
+     - not routed
+     - 170,136 um2 with partitions, 68%
+   * - signoff-rce_hash
+     - 7bdf6bc
+     - rce_hash
+     - GDS, whole sign-off (PASS)
+     - +22.4
+     - 0
+     - +8.6
+     - 220 edges, all with free tracks
+     - 0
+     - 15,326 um2, 68%
+   * - signoff-rce_cluster
+     - 2014965
+     - rce_cluster
+     - GDS, whole sign-off (PASS)
+     - +11.2
+     - 0
+     - +1.6
+     - 3 edges, all with free tracks
+     - 0
+     - 23,319 um2, 68%
+   * - top-162cfe7
+     - 162cfe7
+     - rce_top
+     - GDS, whole sign-off (fails)
+     - -50.2
+     - see record
+     - -15.2
+     - 19,160 edges, all with free tracks
+     - 1,592
+     - 170,728 um2 at the clock tree, 68%
+
 Records:
 
 - ``first-placement.rst``: the first placement of every level and the
   top's congestion diagnosis.
 - ``ci-landing.rst``: the CI run from a clean checkout that gives the
   README's figures.
+- ``routing-first-pass.rst``: the first clock trees, routes, GDS and
+  whole sign-off runs of every level, the hash's floorplan change, the
+  grids, the partition views, the top's routing and flat timing.
+- ``ci-2014965.rst``: the CI run of commit 2014965.
+- ``signoff.csv``: the main figures of the partitions' whole sign-off runs,
+  written by ``signoff run --record``.

@@ -1,8 +1,15 @@
 Layout pictures
 ===============
 
-``rce_top_placed.png`` was made by ``make picture`` from the placed top
-(``make place-top``) whose placement timing report gives a worst setup slack
-of -23.6 ps and 68% utilization. The partitions are drawn as light blue
-blocks with their names, and the top's standard cells as grey dots in the
-strips and channels.
+Each picture is made by ``make picture`` from a layout's DEF, drawn at
+3,200 pixels across and scaled down. Partitions at the top are drawn as
+their abstracts.
+
+- ``rce_top_routed.png``: the routed top of commit 162cfe7 (run
+  top-162cfe7), with 1,592 router violations left in the north strip.
+- ``rce_hash_routed.png``, ``rce_cluster_routed.png``: the routed
+  partitions that passed their whole sign-off runs (signoff-rce_hash,
+  signoff-rce_cluster).
+- ``rce_top_placed.png``: the first placed top of the trial netlist
+  (worst setup slack -23.6 ps at placement in that run), before the RTL
+  freeze.

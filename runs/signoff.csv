@@ -1,0 +1,26 @@
+name,figure,value
+rce_cluster,bench_steps_per_kcycle,786
+rce_cluster,cell_area_um2,11363.5
+rce_cluster,core_area_um2,34362.3
+rce_cluster,die_area_um2,34362.3
+rce_cluster,excepted_endpoints,0
+rce_cluster,exceptions,4
+rce_cluster,hold_slack_ns,0.001639
+rce_cluster,period_ns,0.709
+rce_cluster,power_mw,131.145
+rce_cluster,setup_slack_ns,0.011228
+rce_cluster,synth_cells,57432
+rce_cluster,timed_endpoints,61686
+rce_cluster,wire_length_um,469865
+rce_hash,cell_area_um2,3975.21
+rce_hash,core_area_um2,22702.6
+rce_hash,die_area_um2,22702.6
+rce_hash,excepted_endpoints,0
+rce_hash,exceptions,4
+rce_hash,hold_slack_ns,0.008613
+rce_hash,period_ns,0.709
+rce_hash,power_mw,65.0421
+rce_hash,setup_slack_ns,0.022375
+rce_hash,synth_cells,17049
+rce_hash,timed_endpoints,22514
+rce_hash,wire_length_um,304491

@@ -8,43 +8,51 @@ back to DRAM. It is built in ASAP7 at 1.41 GHz (709 ps) as a top level with
 four hardened clusters (two march pipelines each) and one hardened hash
 partition: 64 SRAMs and, at the first synthesis, about 290,000 cells.
 
-![Placed top level](doc/images/rce_top_placed.png)
+![Routed top level](doc/images/rce_top_routed.png)
 
-The picture shows the floorplan of the placed top (run `ci-1b34b25`, commit
-`1b34b25`, drawn by `make picture` from the placed DEF): the clusters in the
-four corners, the hash in the middle column, the 12 um channels, and the
-regions of the top's units in the north and south strips.
+The picture shows the routed top (commit `162cfe7`, drawn by `make picture
+PICTURE_LEVEL=rce_top PICTURE_STAGE=routed`): the clusters in the four
+corners as their abstracts, the hash in the middle column, the buses of
+the lower clusters running over the upper ones on M7, and the top's logic
+in the north and south strips. The routed partitions are in
+`doc/images/rce_hash_routed.png` and `doc/images/rce_cluster_routed.png`.
 
-**Status: not signed off.** Every level is synthesized and placed at full
-size. The hash and the clusters meet 709 ps at placement; the top misses by
-far and is the main open item. No clock tree, routing, GDS or whole sign-off
-run exists yet. Open items stand in `signoff/pending`.
+**Status: not signed off as a whole.** The RTL is frozen at `0543a77`
+(see `doc/plan.rst`). Both partitions are routed and pass a whole sign-off
+run (SIGNOFF PASS). The top is routed to GDS on their views, but detailed
+routing left 1,592 violations in the north strip, and its whole sign-off run
+does not pass. Open items stand in `signoff/pending`.
 
 ## Targets
 
-Figures come from run `ci-1b34b25` on commit `1b34b25` (see `runs/`) unless
-another run is named. Placed timing is at SS with scan flops, clock gates,
-5% OCV and the uncertainty, with ideal clocks; the top's figures rest on
-the partitions' abstracts and are estimates.
+Each figure names its run: `signoff-rce_hash` and `signoff-rce_cluster`
+are the partitions' whole sign-off runs, `ci-2014965` is the CI run of
+commit `2014965`, and the other runs are recorded in `runs/`. Sign-off
+timing is with extracted parasitics, 5% OCV and the uncertainty, in both
+modes at SS, TT and FF. Figures that rest on the typical-only SRAM views
+(timing through an SRAM, power, IR drop) are estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at SS, hash (placed WNS) | 709 ps, slack >= 0 | +32.6 ps | met at placement |
-| core clock at SS, cluster (placed WNS) | 709 ps, slack >= 0 | +17.1 ps | met at placement |
-| core clock at SS, top (placed WNS, estimate) | 709 ps, slack >= 0 | -1,330.5 ps | open |
-| hold at FF, fabric clock 400 MHz, shift mode | slack >= 0 | not run (no clock tree yet) | open |
-| cells | about 330,000 | 283,794 synthesized (4 x 57,446 + 17,057 + 36,953) | PIPES = 2, nearest |
+| core clock 709 ps, hash (sign-off, all modes and corners) | slack >= 0 | setup +22.4 ps, hold +8.6 ps (`signoff-rce_hash`, commit `7bdf6bc`) | met |
+| core clock 709 ps, cluster (sign-off) | slack >= 0 | setup +11.2 ps, hold +1.6 ps (`signoff-rce_cluster`, commit `2014965`) | met |
+| core clock 709 ps, top (placed at SS, estimate on partition views) | trial netlist: WNS >= -35 ps | -29.0 ps (`ci-2014965`) | met at placement; routed top open |
+| flat timing across the hierarchy, SS and FF, both modes | slack >= 0 | estimate only: top not extracted (`runs/routing-first-pass.rst`) | open |
+| router violations | none | hash 0, cluster 0, top 1,592 (`runs/routing-first-pass.rst`) | top open |
+| static IR drop, partitions | 0.75% | hash 0.20%, cluster 0.63% (sign-off runs) | met (estimates) |
+| static IR drop, top | 2.25% | 1.89% by an estimate of the grid; sign-off figure see `runs/` | open |
+| cells | about 330,000 | 293,937 synthesized (4 x 57,432 + 17,049 + 47,160) | PIPES = 2 |
 | SRAMs | 64 | 64 | met |
 | starting utilization, clusters and hash | 62%, 63% | 63.2% and 63.0% at the floorplan | met |
-| outline aspect of the top | 1.4 to 1.6 | 556.0 x 388.0 um, 1.433 | met |
+| outline aspect of the top | 1.4 to 1.6 | 594.0 x 423.36 um, 1.403 | met |
 | channels between partitions | at most 12 um | 11.88 to 11.99 um | met |
-| SLVT share | at most 32% of cells | 10.2% of all cells (placed) | met so far |
-| static IR drop per rail | 3% (0.75% partitions, 2.25% top) | not run | open |
+| SLVT share | at most 32% of cells | 11.39% on the routed netlists (`tests/README.rst`) | met |
 | probe round trip | at most 7 cycles | 7 (hash 5 port to port, bench test=latency) | met in simulation |
-| sustained march rate | at least 600 steps per 1,000 cycles | 784 (bench workload) | met in simulation |
+| sustained march rate | at least 600 steps per 1,000 cycles | 786 (bench workload, `ci-2014965`) | met in simulation |
 | keyframe pass-through | exactly 2 cycles | 2 (bench, every run) | met in simulation |
-| mutants caught | 85% of 30, 70% of 20 control | hash and cluster pass; top 25 of 30 (83.3%) | top open |
-| equivalence, placed netlist against RTL | proved | proved at all three levels (placed netlists) | see runs |
+| mutants caught | 85% of 30, 70% of 20 control | hash 90/90%, cluster 86.7/85%, top 90/95% | met |
+| coverage | 90% of lines and branches | lines 100%, branches 99.6 to 100% at every level | met |
+| scan | chains of at most 1,000 flops, shift through every chain | 8, 20 and 104 chains; shift passes on the routed netlists | met |
 
 ## Using the repository
 
@@ -57,11 +65,14 @@ signs a level off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, lock, design, bench, coverage and mutants of every level, the flow through placement, early sign-off, floorplan, stage and equivalence checks |
-| `make place-hash`, `place-cluster`, `place-top` | synthesis and layout through placement (the top builds the partitions and their abstracts first) |
+| `make place-hash`, `place-cluster`, `place-top` | synthesis and layout through placement (`VIEW_STAGE=place` places the top on placed partitions) |
+| `make final-hash`, `final-cluster`, `views-hash`, `views-cluster`, `final-top` | routing to GDS, the partitions' hand-off views, and the top on them |
+| `signoff run signoff/rce_LEVEL.toml` | a whole sign-off run of one level (the partitions first) |
+| `make flat` | flat timing across the levels from the sign-off runs' outputs |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f tools/sim.mk bench-top`, `bench-hash` | the testbenches |
-| `make -f tools/checks.mk reset-x`, `scan-shift`, `slvt` | the project's own checks |
-| `make picture` | the layout picture above |
+| `make reset-x`, `scan-shift`, `slvt` | the project's own checks |
+| `make picture` | the layout pictures |
 
 `build/` is a link to a folder under `/var/cache` that you make by hand;
 nothing in it is committed.
