@@ -179,10 +179,10 @@ Whole sign-off runs
      - 0.63 (limit 0.75)
    * - rce_top
      - ``162cfe7``
-     - see ``signoff/pending``
+     - fails, see ``signoff/pending``
      - func SS -0.0502 / -0.0152
-     -
-     -
+     - passes its power check; each partition counts with its own run
+     - VDD 0.93, VSS 1.17 (limit 2.25)
 
 The partitions' runs were made on layouts that the flow at ``162cfe7``
 rebuilds byte for byte (DEF, final netlist and synthesized netlist
@@ -212,3 +212,12 @@ The top's run, on the routed top of ``162cfe7``::
                       u_fetch.r_data[171]; 59 endpoints
                       setup/shift/SS -0.702 ns, fabric_rst_n to
                       u_control.group_read[153]; 1224 endpoints
+   FAIL  clocks       port registers up to 68.8 ps from the mean arrival
+                      (limit 35.5 ps); clock slew up to 95.5 ps at TT
+   FAIL  lvs          142 shorts, from the router violations
+   PASS  power, ir, gatesim, rtl, equiv, bench, coverage, mutants, macros,
+         grid, sdc, constrained, exceptions, corners, parasitics
+
+The routing, drc and levels checks and the run's verdict had not been
+reported when this record was written; the open items assume that
+routing and drc fail with the router's violations.

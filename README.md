@@ -40,7 +40,7 @@ modes at SS, TT and FF. Figures that rest on the typical-only SRAM views
 | flat timing across the hierarchy, SS and FF, both modes | slack >= 0 | estimate only: top not extracted (`runs/routing-first-pass.rst`) | open |
 | router violations | none | hash 0, cluster 0, top 1,592 (`runs/routing-first-pass.rst`) | top open |
 | static IR drop, partitions | 0.75% | hash 0.20%, cluster 0.63% (sign-off runs) | met (estimates) |
-| static IR drop, top | 2.25% | 1.89% by an estimate of the grid; sign-off figure see `runs/` | open |
+| static IR drop, top | 2.25% | VDD 0.93%, VSS 1.17% with each partition's own workload power (run top-162cfe7) | met (estimate) |
 | cells | about 330,000 | 293,937 synthesized (4 x 57,432 + 17,049 + 47,160) | PIPES = 2 |
 | SRAMs | 64 | 64 | met |
 | starting utilization, clusters and hash | 62%, 63% | 63.2% and 63.0% at the floorplan | met |
