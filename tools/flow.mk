@@ -34,8 +34,8 @@ endef
 
 # Hooks that one kind of level never runs, left out of its layout stamp
 NOT_USED_BY_rce_hash = flow/macros.tcl flow/pins.tcl flow/pdn_top.tcl
-NOT_USED_BY_rce_cluster = $(NOT_USED_BY_rce_hash)
-NOT_USED_BY_rce_top = flow/pdn_partition.tcl
+NOT_USED_BY_rce_cluster = $(NOT_USED_BY_rce_hash) flow/spares.tcl
+NOT_USED_BY_rce_top = flow/pdn_partition.tcl flow/spares.tcl
 
 # Rules of one level: $(1) short name, $(2) module, $(3) views it builds on,
 # $(4) the targets that make those views
