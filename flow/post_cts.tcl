@@ -129,7 +129,11 @@ puts "post_cts: $heads registers behind scan and reset inputs buffered"
 # buffered the north strip past what detailed routing could fill.
 if {[info exists ::env(REPAIR_TEST_NETS)] && $::env(REPAIR_TEST_NETS)} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set wire_limit {}
+  if {[info exists ::env(TEST_NET_MAX_WIRE_LENGTH)]} {
+    set wire_limit [list -max_wire_length $::env(TEST_NET_MAX_WIRE_LENGTH)]
+  }
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$wire_limit
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

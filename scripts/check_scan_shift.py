@@ -12,6 +12,8 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_(R|L|SL)$")
+TIE_CELL = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^\\?spare_")
 SYNC_FIRST = re.compile(r"\.stage1(\$|\[|$)")
 
 # Chain map of the interface page: scan bits, the partition instance whose
@@ -237,8 +239,17 @@ class Tracer:
         sub_pins = {}
         scan_flops = []
         plain_flops = 0
+        spare_flops = 0
+        tied = {"1'b0", "1'b1"}
         for master, name, pins in module.instances:
-            if SCAN_FLOP.match(master):
+            if TIE_CELL.match(master):
+                tied.update(net for pin in ("L", "H") for net in pins.get(pin, []))
+        for master, name, pins in module.instances:
+            # Spare flops have their clock on a tie cell, so they hold no state
+            # that shift could reach
+            if SCAN_FLOP.match(master) and SPARE.match(name) and pins.get("CLK") and pins["CLK"][0] in tied:
+                spare_flops += 1
+            elif SCAN_FLOP.match(master):
                 scan_flops.append(name)
                 flop_clock[name] = pins["CLK"][0] if pins.get("CLK") else None
                 if pins.get("SI"):
@@ -345,7 +356,7 @@ class Tracer:
                     inverted ^= sub_inverted
             on_chain |= visited
         return {"chains": chains, "scan_flops": len(scan_flops), "unchained": len(scan_flops) - len(on_chain),
-                "plain_flops": plain_flops}
+                "plain_flops": plain_flops, "spare_flops": spare_flops}
 
 
 def sv_range(module, port):
@@ -438,7 +449,7 @@ def main():
         lengths = [chain[1] for chain in table["chains"].values()]
         print(f"scan chains: {name} has {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
               f"{table['scan_flops']} scan flops, {table['unchained']} off every chain, "
-              f"{table['plain_flops']} flops without scan")
+              f"{table['plain_flops']} flops without scan, {table['spare_flops']} spare flops with a tied clock")
         if table["unchained"]:
             problems.append(f"{name}: {table['unchained']} scan flops are on no chain")
         if table["plain_flops"]:

@@ -26,3 +26,11 @@ export REPAIR_TEST_NETS = 1
 
 # Inputs whose first registers get hold buffers of their own for shift
 export PORT_HOLD_PORTS = core_rst_n
+
+# Spare cells for the index ECO, placed beside each index after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+
+# Cut the scan enable tree's wires at 50 um. With the spare cells beside
+# the index units, one enable net ran 167 um along a bank column to 32
+# loads and reached 0.386 ns of slew at SS.
+export TEST_NET_MAX_WIRE_LENGTH = 50
