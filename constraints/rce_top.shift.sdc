@@ -28,8 +28,8 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]
 
 # Every port leaves 30% of the shift period to the outside. The AHB port,
-# the interrupt, the fabric reset and the last two chains are on the fabric
-# clock, all other ports on the core clock.
+# the interrupt and the last two chains are on the fabric clock, all
+# other ports on the core clock.
 set chains [llength [get_ports scan_in*]]
 set core_scan {}
 set fabric_scan {}
@@ -43,7 +43,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 set core_inputs [get_ports [concat {fetch_axi_arready fetch_axi_rvalid fetch_axi_rid* fetch_axi_rdata*
   fetch_axi_rresp* fetch_axi_rlast out_axi_awready out_axi_wready out_axi_bvalid out_axi_bid* out_axi_bresp*
-  insert_valid insert_data* keyframe_in_* core_rst_n} [lsearch -all -inline $core_scan scan_in*]]]
+  insert_valid insert_data* keyframe_in_*} [lsearch -all -inline $core_scan scan_in*]]]
 set core_outputs [get_ports [concat {fetch_axi_arvalid fetch_axi_arid* fetch_axi_araddr* fetch_axi_arlen*
   fetch_axi_arsize* fetch_axi_arburst* fetch_axi_rready out_axi_awvalid out_axi_awid* out_axi_awaddr*
   out_axi_awlen* out_axi_awsize* out_axi_awburst* out_axi_wvalid out_axi_wdata* out_axi_wstrb* out_axi_wlast
@@ -54,7 +54,7 @@ set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 set fabric_inputs [get_ports [concat {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata*
-  ahb_hready fabric_rst_n} [lsearch -all -inline $fabric_scan scan_in*]]]
+  ahb_hready} [lsearch -all -inline $fabric_scan scan_in*]]]
 set fabric_outputs [get_ports [concat {ahb_hreadyout ahb_hresp ahb_hrdata* irq} [lsearch -all -inline $fabric_scan scan_out*]]]
 set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
@@ -75,8 +75,7 @@ set_max_delay [expr {2 * 2500 - 75}] -ignore_clock_latency -from [get_clocks cor
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-# The reset pins arrive at the shift input delay, also at the core-clock
-# synchronizer of fabric_rst_n. The wire after the pin keeps the functional
-# bound of one core period, on top of that delay.
-set_max_delay [expr {3000 + 709}] -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# Both reset pins are held released while the chains shift. In test mode
+# each reset synchronizer hands its pin straight to the registers, so a pin
+# that moved during shift would reset the chains' contents.
+set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]

@@ -56,7 +56,9 @@ Clocks, resets and test
    * - ``scan_en``
      - in
      - 1
-     - Shift enable of every chain.
+     - Shift enable of every chain. Both reset pins must be held high
+       while it is high, because the reset synchronizers pass them
+       straight through in test mode.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 104
