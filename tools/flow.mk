@@ -13,7 +13,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* 
 RTL_FILES = $(wildcard rtl/*.sv)
 
 # The stage check, the picture, the views and flat timing only read a layout
-FLOW_SETTINGS = $(filter-out flow/check_stage.tcl flow/picture.tcl flow/abstract.tcl flow/flat_timing.tcl,$(wildcard flow/*.tcl)) flow/common.mk
+FLOW_SETTINGS = $(filter-out flow/check_stage.tcl flow/picture.tcl flow/abstract.tcl flow/flat_timing.tcl,$(wildcard flow/*.tcl)) flow/common.mk \
+  tools/route_repair.tcl
 
 # Stages are redone when the content of their inputs changes, not their
 # dates. A stamp holds the sha256 of every input and is rewritten only when
@@ -33,7 +34,7 @@ endef
 .PHONY: FORCE
 
 # Hooks that one kind of level never runs, left out of its layout stamp
-NOT_USED_BY_rce_hash = flow/macros.tcl flow/pins.tcl flow/pdn_top.tcl
+NOT_USED_BY_rce_hash = flow/macros.tcl flow/pins.tcl flow/pdn_top.tcl tools/route_repair.tcl
 NOT_USED_BY_rce_cluster = $(NOT_USED_BY_rce_hash) flow/spares.tcl
 NOT_USED_BY_rce_top = flow/pdn_partition.tcl flow/spares.tcl
 
