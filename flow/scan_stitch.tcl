@@ -131,6 +131,47 @@ proc location {inst} {
   return [list $x $y]
 }
 
+# Keep the flops behind each clock gate together on the chain, placed where
+# their mean height falls among the other flops. Gated flops are clocked
+# later than their ungated neighbours, so a chain that alternates between
+# them needs a hold buffer at almost every link in shift.
+proc gate_key {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc gate_order {stripe order} {
+  set items {}
+  set groups [dict create]
+  foreach entry $stripe {
+    lassign $entry inst x y
+    set key [gate_key $inst]
+    if {$key eq ""} {
+      lappend items [list $y [list $inst]]
+    } else {
+      dict lappend groups $key [list $inst $y]
+    }
+  }
+  dict for {key members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+    }
+    lappend items [list [expr {$sum / [llength $members]}] [lmap member $members {lindex $member 0}]]
+  }
+  set ordered {}
+  foreach item [lsort -integer $order -index 0 $items] {
+    lappend ordered {*}[lindex $item 1]
+  }
+  puts "scan_stitch: [dict size $groups] clock gate groups kept together"
+  return $ordered
+}
+
 set total 0
 foreach {root first count} $plan {
   if {![dict exists $domains $root]} {
@@ -151,7 +192,12 @@ foreach {root first count} $plan {
       error "scan_stitch: chain [expr {$first + $chain}] on $root gets no flops"
     }
     set order [expr {$chain % 2 ? "-decreasing" : "-increasing"}]
-    set stripe [lmap entry [lsort -integer $order -index 2 $stripe] {lindex $entry 0}]
+    set stripe [lsort -integer $order -index 2 $stripe]
+    if {[info exists ::env(SCAN_ORDER_BY_GATE)] && $::env(SCAN_ORDER_BY_GATE)} {
+      set stripe [gate_order $stripe $order]
+    } else {
+      set stripe [lmap entry $stripe {lindex $entry 0}]
+    }
 
     # Never end a chain on a synchronizer's first stage
     if {[string match "*stage1*" [[lindex $stripe end] getName]] && [llength $stripe] > 1} {

@@ -21,8 +21,13 @@ export CORE_AREA = 0 0 594.0 423.36
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 
-# The last two chains are the fabric domain's
+# The last two chains are the fabric domain's, and the flops behind each
+# clock gate stay together on their chain
 export SCAN_FABRIC_CHAINS = 2
+export SCAN_ORDER_BY_GATE = 1
+
+# Read data registers whose inputs get hold buffers of their own
+export PORT_HOLD_PORTS = fetch_axi_rdata*
 
 # Placement: no buffering inside global placement. At the top it buffers the
 # long nets between partitions while cells still move, and the density force
@@ -38,3 +43,13 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/rce_top/join_regions.tcl
 
 # Partition layouts for the GDS merge
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/$(p)/results/asap7/$(p)/base/6_final.gds)
+
+# Routing: no repair at global route. Its wire estimates clocked the
+# writer's gated queues about 100 ps late and added 7,000 to 13,000 hold
+# buffers, which overflowed the north strip; routed and extracted, the
+# same layout missed hold by 0.9 ps without them. Setup, hold and limits
+# are repaired on the routed layout instead, on extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+export ROUTE_REPAIR_ROUNDS = 3
+export ROUTE_REPAIR_HOLD_MARGIN = 5
