@@ -95,10 +95,38 @@ foreach {match number} [regexp -all -inline {There (?:are|is) (\d+) (?:input|out
 result missing_port_delays $count
 
 tee -variable clock_log -quiet {check_setup -verbose -no_clock}
-section unclocked_registers $clock_log
 set count 0
 regexp {There (?:are|is) (\d+) unclocked} $clock_log -> count
-result unclocked_registers $count
+
+# Spare flops hold their clock on a tie cell and are no registers of the
+# design, so they are listed apart and do not count
+set listing {}
+set spares {}
+foreach line [split $clock_log "\n"] {
+  if {[regexp {^\s+(spare_\S+)/CLK$} $line -> name]} {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    set tied 0
+    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      lappend spares $name
+      continue
+    }
+  }
+  if {![regexp {There (?:are|is) \d+ unclocked} $line]} {
+    lappend listing $line
+  }
+}
+set unclocked [expr {$count - [llength $spares]}]
+if {$unclocked > 0} {
+  set listing [linsert $listing 0 "There are $unclocked unclocked register or latch pins, spare flops aside."]
+}
+section unclocked_registers [join $listing "\n"]
+puts "spare flops with a tied clock: [llength $spares]"
+result unclocked_registers $unclocked
 
 # Check that every cell is legally placed
 set placement_report [file rootname $::env(REPORT)].placement.txt

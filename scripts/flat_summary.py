@@ -9,7 +9,9 @@ from pathlib import Path
 RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 INSTANCES = ["u_cluster0", "u_cluster1", "u_cluster2", "u_cluster3", "u_hash"]
 NUMBERS = ["leaf_cells", "nets_without_parasitics", "setup_wns", "setup_tns", "hold_wns", "hold_tns",
-           "setup_crossing_failing", "hold_crossing_failing"]
+           "setup_crossing_failing", "hold_crossing_failing", "setup_register_failing", "hold_register_failing",
+           "setup_register_crossing_failing", "hold_register_crossing_failing"]
+REGISTER_FIGURES = ["setup_register_wns", "hold_register_wns", "setup_register_crossing_wns", "hold_register_crossing_wns"]
 SLACK = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)\s*$")
 POINT = re.compile(r"^(Startpoint|Endpoint): (\S+)")
 
@@ -27,7 +29,8 @@ def read_summary(path):
         if len(fields) != 2:
             raise ReportError(f"{path}:{number}: cannot read '{line}'")
         values[fields[0]] = fields[1]
-    wanted = NUMBERS + [f"{side}_crossing_{instance}" for side in ("setup", "hold") for instance in INSTANCES]
+    wanted = NUMBERS + REGISTER_FIGURES + [f"{side}_crossing_{instance}" for side in ("setup", "hold")
+                                           for instance in INSTANCES]
     for key in wanted:
         if key not in values:
             raise ReportError(f"{path}: no {key}")
@@ -87,6 +90,11 @@ def check_run(folder):
         crossing = min((value for value in crossing if value != "none"), default=None)
         paths = read_paths(folder / f"{side}_crossing_paths.txt")
         worst[f"{side}_crossing"] = agree(folder / f"{side}_crossing_paths.txt", paths, crossing, f"worst {side} crossing")
+        for name in ("register", "register_crossing"):
+            key = f"{side}_{name}"
+            figure = values[f"{key}_wns"]
+            paths = read_paths(folder / f"{key}_paths.txt")
+            worst[key] = agree(folder / f"{key}_paths.txt", paths, None if figure == "none" else figure, f"{key}_wns")
     return values, worst
 
 
@@ -108,7 +116,7 @@ def main():
         signoff &= values["parasitics"] == "spef" and values["clocks"] == "propagated"
         rows.append((mode, corner, values, worst))
 
-    lines = [f"Flat timing in {args.folder} (ps)", ""]
+    lines = [f"Flat timing in {args.folder} (ps), all paths, port budgets from the mean over every level's registers", ""]
     header = ("mode", "corner", "parasitics", "setup WNS", "setup TNS", "hold WNS", "hold TNS",
               "crossing setup", "crossing hold", "failing crossings")
     table = [header]
@@ -120,16 +128,30 @@ def main():
                       f"{values['setup_crossing_failing']:.0f} / {values['hold_crossing_failing']:.0f}"))
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table]
+    lines += ["", "Register to register, the judged figures (ps)", ""]
+    header = ("mode", "corner", "setup WNS", "hold WNS", "crossing setup", "crossing hold", "failing crossings")
+    table = [header]
+    for mode, corner, values, worst in rows:
+        table.append((mode, corner, *(f"{worst[key][0]:.1f}" if worst[key] else "none"
+                                      for key in ("setup_register", "hold_register",
+                                                  "setup_register_crossing", "hold_register_crossing")),
+                      f"{values['setup_register_crossing_failing']:.0f} / {values['hold_register_crossing_failing']:.0f}"))
+    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table]
     lines.append("")
     for mode, corner, values, worst in rows:
-        for side in ("setup", "hold", "setup_crossing", "hold_crossing"):
+        for side in ("setup", "hold", "setup_crossing", "hold_crossing", "setup_register", "hold_register",
+                     "setup_register_crossing", "hold_register_crossing"):
             if worst[side]:
                 slack, start, end = worst[side]
                 lines.append(f"{mode} {corner} worst {side.replace('_', ' ')}: {slack:.1f} from {start} to {end}")
         if values["nets_without_parasitics"]:
             lines.append(f"{mode} {corner}: {values['nets_without_parasitics']:.0f} loaded nets without parasitics")
-    missed = [f"{mode} {corner} {side}" for mode, corner, values, _ in rows
-              for side in ("setup", "hold") if values[f"{side}_wns"] < 0]
+    # Port paths count their budgets from the mean clock arrival over every
+    # register of the flat session, not over the top's own as sign-off
+    # does, so only register to register paths are judged here
+    missed = [f"{mode} {corner} {side}" for mode, corner, _, worst in rows
+              for side in ("setup", "hold") if worst[f"{side}_register"] and worst[f"{side}_register"][0] < 0]
     lines.append("")
     if errors:
         lines += [f"FAIL flat timing: {error}" for error in errors]

@@ -8,7 +8,8 @@ set report_dir $::env(FLAT_REPORT_DIR)
 set levels [dict create rce_top $::env(FLAT_TOP) rce_cluster $::env(FLAT_CLUSTER) rce_hash $::env(FLAT_HASH)]
 set partitions {u_cluster0 rce_cluster u_cluster1 rce_cluster u_cluster2 rce_cluster u_cluster3 rce_cluster u_hash rce_hash}
 file mkdir $report_dir
-foreach report {summary annotation missing_parasitics setup_paths hold_paths setup_crossing_paths hold_crossing_paths} {
+foreach report {summary annotation missing_parasitics setup_paths hold_paths setup_crossing_paths hold_crossing_paths
+    setup_register_paths hold_register_paths setup_register_crossing_paths hold_register_crossing_paths} {
   file delete $report_dir/$report.txt
 }
 
@@ -173,6 +174,25 @@ foreach {side delay} {setup max hold min} {
   puts $summary "${side}_crossing_failing [llength $ends]"
   report_checks -through $boundary -path_delay $delay -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 > $report_dir/${side}_crossing_paths.txt
+}
+
+# Register to register paths, alone and through the partitions' ports.
+# The port budgets count from the mean clock arrival over the registers
+# of the session, which here are those of every level and not the top's
+# own, so port paths are judged by the top's sign-off run.
+set registers [all_registers]
+foreach {side delay} {setup max hold min} {
+  foreach {name through} [list register {} register_crossing [list -through $boundary]] {
+    set paths [find_timing_paths -from $registers -to $registers {*}$through -path_delay $delay \
+      -group_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    puts $summary "${side}_${name}_wns $slack"
+    set failing [find_timing_paths -from $registers -to $registers {*}$through -path_delay $delay \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    puts $summary "${side}_${name}_failing [llength $failing]"
+    report_checks -from $registers -to $registers {*}$through -path_delay $delay -group_path_count 3 \
+      -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report_dir/${side}_${name}_paths.txt
+  }
 }
 close $summary
 puts "flat timing: reports in $report_dir"
