@@ -37,20 +37,25 @@ ci-signoff:
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_DIR)/signoff_$$level || exit 1; \
 	done
 
-# The top is placed on views of the placed partitions, which CI does not route
+# Every level routed to GDS, the partitions first and the top on their routed
+# views. With make -j2 the partitions route side by side, and beside the
+# sign-off groups.
 ci-flow:
-	$(MAKE) --no-print-directory VIEW_STAGE=place place-hash place-cluster place-top
+	$(MAKE) --no-print-directory final-hash final-cluster
+	$(MAKE) --no-print-directory views-hash views-cluster
+	$(MAKE) --no-print-directory final-top
 
-ci-early:
+ci-early: ci-flow
 	@for level in $(LEVELS); do \
 	  echo "== constraints and taps of $$level on its placed layout"; \
 	  signoff run signoff/$$level.toml --early build/$$level/placed.def --out $(CI_DIR)/early_$$level || exit 1; \
 	done
 
-ci-checks: check-floorplan flow-check-hash flow-check-cluster flow-check-top
+ci-checks: ci-flow
+	$(MAKE) --no-print-directory check-floorplan flow-check-hash flow-check-cluster flow-check-top
 
 # An equivalence miss is open only while signoff/pending lists it
-ci-equiv:
+ci-equiv: ci-flow
 	@for level in hash cluster top; do \
 	  $(MAKE) --no-print-directory equiv-$$level \
 	    || grep -q "^equiv/rce_$$level " signoff/pending \
