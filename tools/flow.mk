@@ -42,7 +42,8 @@ NOT_USED_BY_rce_top = flow/pdn_partition.tcl flow/spares.tcl
 # $(4) the targets that make those views
 define level_rules
 $(2)_RESULTS = build/$(2)/results/asap7/$(2)/base
-$(2)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+# The flow's own make is not safe in parallel, so each level runs it alone
+$(2)_FLOW = $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/flow/$(2)/config.mk \
   WORK_HOME=$$(CURDIR)/build/$(2) \
   OPENROAD_EXE=$$(LAYOUT) \
