@@ -830,8 +830,13 @@ both vertical channels to the partitions' clock pins (the clusters' on
 their inner edge, the hash's on its south edge) and to both strips. Every
 partition builds its tree to one common insertion delay, and the top
 balances against the latencies in the partitions' timing views, so paths
-between partitions are judged by flat timing. ``fabric_clk`` drives the
-south strip alone. Both clocks run at 10 ns in scan shift.
+between partitions are judged by flat timing. Flat timing judges register
+to register paths. Port paths are judged in the top's own sign-off run,
+because their budgets count from the mean clock arrival at the top's own
+registers, and a flat session can only take that mean over the registers
+of every level. ``fabric_clk`` drives the south strip alone. Both clocks
+run at 10 ns in scan shift. In scan shift both reset pins are held
+released.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -1091,7 +1096,11 @@ no logic level. It is applied as an ECO on the signed-off hash database:
 the RTL change is a patch in ``eco/`` applied to a copy, and the netlist
 change is made with the spare cells (XOR2, NAND2, inverters and flops,
 inputs tied) that the hash floorplan places near that unit after global
-placement. Outline, pins, macros, the clusters and the top stay unchanged,
+placement. Synthesis merges the index into the units around it, so
+``flow/spares.tcl`` finds each of the five copies (four probe queues and
+the insert unit) as the logic between its key registers and the registers
+that take the index, and places 16 XOR2, 4 NAND2, 4 inverters and 2 flops
+at its centre: the ECO needs 11 XOR2 a copy. Outline, pins, macros, the clusters and the top stay unchanged,
 and new or changed cells stay under 3% of the hash's instances (about 520
 at the 17,261 cells of the first synthesis, an estimate until the hash is
 signed off). The ECO has its own sign-off configuration with the same
