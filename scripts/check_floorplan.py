@@ -378,7 +378,14 @@ def main():
     report(bool(stitched), f"{len(stitched)} chains traced")
     report(all(end for _, end, _, _ in stitched), "every chain ends on a scan output")
     report(all(length <= CHAIN_MAX for _, _, length, _ in stitched), f"chains hold at most {CHAIN_MAX} flops")
-    own = set(scan_flops)
+    # Spare flops hold their clock on a tie cell and no state, so they stay off the chains
+    tie_nets = {net for net, conns in design["nets"].items()
+                for inst, pin in conns if inst != "PIN" and components.get(inst, ("",))[0].startswith("TIE")}
+    spares = {n for n in scan_flops
+              if re.sub(r"\\", "", n).startswith("spare_") and pin_net.get((n, "CLK")) in tie_nets}
+    if spares:
+        print(f"  note {len(spares)} spare flops with a tied clock")
+    own = set(scan_flops) - spares
     report(seen == own, f"{len(seen)} of {len(own)} scan flops on a chain")
     first_stage_ends = [port for port, _, _, last in stitched if "stage1" in last]
     report(not first_stage_ends, "no chain ends on a synchronizer's first stage")
