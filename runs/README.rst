@@ -143,6 +143,86 @@ exists (every mode and corner, extracted).
      - 19,160 edges, all with free tracks
      - 1,592
      - 170,728 um2 at the clock tree, 68%
+   * - top-7e30c53-grt
+     - 7e30c53
+     - rce_top
+     - global route
+     - not read
+     - not read
+     - not read
+     - 29,035 edges, all with free tracks
+     - not routed
+     - writer region 75.7% full, 13,493 hold buffers
+   * - top-wide-writer
+     - 7e30c53 with chains by gate, regions of 140 and 125 um
+     - rce_top
+     - global route
+     - not read
+     - not read
+     - not read
+     - 45,790 edges after repair, east channel congested
+     - not routed
+     - writer region 38.4%
+   * - top-gate-chains-grt-repair
+     - 7e30c53 with chains by gate
+     - rce_top
+     - detailed route, stopped
+     - -70.0 (global route)
+     - -823
+     - not read
+     - 16,123 edges, all with free tracks
+     - 21 when stopped
+     - 10,998 hold buffers
+   * - top-91fa29b-trial
+     - 91fa29b
+     - rce_top
+     - detailed route and repair
+     - -48.3 (repair's own view)
+     - -56.5
+     - +4.7
+     - 11,369 edges, all with free tracks
+     - 0
+     - 3,930 hold buffers after the tree
+   * - top-copy-gate-north
+     - 91fa29b, copy gate in the fetch region
+     - rce_top
+     - GDS
+     - -106.0 (repair's own view)
+     - -16,326
+     - +5.1
+     - not read
+     - 0
+     - not kept
+   * - top-repair-dont-use
+     - 91fa29b, repair with barred cells and margins
+     - rce_top
+     - detailed route and repair
+     - -36.1 (repair's own view)
+     - -40.0
+     - +5.6
+     - 11,369 edges
+     - 0
+     - not committed
+   * - signoff-rce_hash-1c45074
+     - 1c45074
+     - rce_hash
+     - GDS, whole sign-off (PASS)
+     - +29.6
+     - 0
+     - +6.8
+     - not read
+     - 0
+     - 4,041 um2 of cells, with 130 spare cells
+   * - top-91fa29b
+     - 91fa29b
+     - rce_top
+     - GDS, whole sign-off (FAIL, open items)
+     - -45.7
+     - -225.8
+     - +4.7
+     - 11,369 edges, all with free tracks
+     - 0
+     - 10,451 um2 of cells without partitions
 
 Records:
 
@@ -154,5 +234,8 @@ Records:
   whole sign-off runs of every level, the hash's floorplan change, the
   grids, the partition views, the top's routing and flat timing.
 - ``ci-2014965.rst``: the CI run of commit 2014965.
+- ``top-routing.rst``: the top's congestion cause and fix, its routing
+  without violations, its second whole sign-off run, the hash's spare
+  cells and flat timing on the extracted top.
 - ``signoff.csv``: the main figures of the partitions' whole sign-off runs,
   written by ``signoff run --record``.

@@ -10,7 +10,7 @@ partition: 64 SRAMs and, at the first synthesis, about 290,000 cells.
 
 ![Routed top level](doc/images/rce_top_routed.png)
 
-The picture shows the routed top (commit `162cfe7`, drawn by `make picture
+The picture shows the routed top (commit `91fa29b`, drawn by `make picture
 PICTURE_LEVEL=rce_top PICTURE_STAGE=routed`): the clusters in the four
 corners as their abstracts, the hash in the middle column, the buses of
 the lower clusters running over the upper ones on M7, and the top's logic
@@ -19,9 +19,16 @@ in the north and south strips. The routed partitions are in
 
 **Status: not signed off as a whole.** The RTL is frozen at `0543a77`
 (see `doc/plan.rst`). Both partitions are routed and pass a whole sign-off
-run (SIGNOFF PASS). The top is routed to GDS on their views, but detailed
-routing left 1,592 violations in the north strip, and its whole sign-off run
-does not pass. Open items stand in `signoff/pending`.
+run (SIGNOFF PASS); the hash carries spare cells for the late ECO. The top
+routes to GDS on their views with no router violation, and its whole
+sign-off run (`top-91fa29b`) ends SIGNOFF FAIL: setup misses by 45.7 ps on
+one path group at SS, nine pins break the slew limit, 123 port registers
+lie outside the skew window at SS, the router left end-of-line keep-out
+violations at the partitions' edges and the deck finds four via spacing
+markers. Hold, crossings, structure, equivalence, power, IR and LVS pass.
+Flat timing meets on
+every path between the top and a partition. Open items stand in
+`signoff/pending`.
 
 ## Targets
 
@@ -34,19 +41,21 @@ modes at SS, TT and FF. Figures that rest on the typical-only SRAM views
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock 709 ps, hash (sign-off, all modes and corners) | slack >= 0 | setup +22.4 ps, hold +8.6 ps (`signoff-rce_hash`, commit `7bdf6bc`) | met |
+| core clock 709 ps, hash (sign-off, all modes and corners) | slack >= 0 | setup +29.6 ps, hold +6.8 ps (`signoff-rce_hash`, commit `1c45074`, with spare cells) | met |
 | core clock 709 ps, cluster (sign-off) | slack >= 0 | setup +11.2 ps, hold +1.6 ps (`signoff-rce_cluster`, commit `2014965`) | met |
-| core clock 709 ps, top (placed at SS, estimate on partition views) | trial netlist: WNS >= -35 ps | -29.0 ps (`ci-2014965`) | met at placement; routed top open |
-| flat timing across the hierarchy, SS and FF, both modes | slack >= 0 | estimate only: top not extracted (`runs/routing-first-pass.rst`) | open |
-| router violations | none | hash 0, cluster 0, top 1,592 (`runs/routing-first-pass.rst`) | top open |
-| static IR drop, partitions | 0.75% | hash 0.20%, cluster 0.63% (sign-off runs) | met (estimates) |
-| static IR drop, top | 2.25% | VDD 0.93%, VSS 1.17% with each partition's own workload power (run top-162cfe7) | met (estimate) |
+| core clock 709 ps, top (sign-off on the partitions' views) | slack >= 0 | setup -45.7 ps at SS in func (configuration copy to the ray generator, 66 endpoints), hold +4.7 ps, shift met (`top-91fa29b`) | open |
+| flat timing across the hierarchy, SS and FF, both modes | slack >= 0 | every path between the top and a partition meets (setup +2.8 ps, hold +10.7 ps worst); the top's own -46.1 ps path at SS (`make flat` on `top-91fa29b`, `runs/top-routing.rst`) | open |
+| router violations | none | hash 0, cluster 0, top 0 from the router, 1,606 end-of-line keep-out violations at the partitions' edges in sign-off's rule check (`top-91fa29b`) | top open |
+| port registers near the clock's mean arrival, clock slew (top) | 35.5 ps, 60 ps at TT | 123 of 1,206 port registers over at SS (worst 50.8 ps), slew 60.99 ps on 46 pins (`top-91fa29b`) | open |
+| slew limit (top) | 0.32 ns | 9 pins over at SS, worst 0.434 ns (`top-91fa29b`) | open |
+| static IR drop, partitions | 0.75% | hash 0.31%, cluster 0.63% (sign-off runs) | met (estimates) |
+| static IR drop, top | 2.25% | VDD 0.93%, VSS 1.17% (`top-91fa29b`, each partition with its own workload power) | met (estimate) |
 | cells | about 330,000 | 293,937 synthesized (4 x 57,432 + 17,049 + 47,160) | PIPES = 2 |
 | SRAMs | 64 | 64 | met |
 | starting utilization, clusters and hash | 62%, 63% | 63.2% and 63.0% at the floorplan | met |
 | outline aspect of the top | 1.4 to 1.6 | 594.0 x 423.36 um, 1.403 | met |
 | channels between partitions | at most 12 um | 11.88 to 11.99 um | met |
-| SLVT share | at most 32% of cells | 11.39% on the routed netlists (`tests/README.rst`) | met |
+| SLVT share | at most 32% of cells | 10.25% of 389,646 cells on the routed netlists (`make slvt`) | met |
 | probe round trip | at most 7 cycles | 7 (hash 5 port to port, bench test=latency) | met in simulation |
 | sustained march rate | at least 600 steps per 1,000 cycles | 786 (bench workload, `ci-2014965`) | met in simulation |
 | keyframe pass-through | exactly 2 cycles | 2 (bench, every run) | met in simulation |
@@ -64,7 +73,7 @@ signs a level off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants of every level, the flow through placement, early sign-off, floorplan, stage and equivalence checks |
+| `make -j2 ci` | the test command: model tests, lock, design, bench, coverage and mutants of every level, the flow of every level to GDS, early sign-off, floorplan, stage and equivalence checks |
 | `make place-hash`, `place-cluster`, `place-top` | synthesis and layout through placement (`VIEW_STAGE=place` places the top on placed partitions) |
 | `make final-hash`, `final-cluster`, `views-hash`, `views-cluster`, `final-top` | routing to GDS, the partitions' hand-off views, and the top on them |
 | `signoff run signoff/rce_LEVEL.toml` | a whole sign-off run of one level (the partitions first) |
