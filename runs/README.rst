@@ -223,6 +223,16 @@ exists (every mode and corner, extracted).
      - 11,369 edges, all with free tracks
      - 0
      - 10,451 um2 of cells without partitions
+   * - ci-45a7663
+     - 45a7663
+     - rce_top
+     - GDS (CI)
+     - -16.4 (flow check's wire model)
+     - -84.0
+     - met
+     - 11,369 edges, all with free tracks
+     - 0
+     - byte for byte the layout of top-91fa29b
 
 Records:
 
@@ -237,5 +247,6 @@ Records:
 - ``top-routing.rst``: the top's congestion cause and fix, its routing
   without violations, its second whole sign-off run, the hash's spare
   cells and flat timing on the extracted top.
+- ``ci-45a7663.rst``: the first CI run that routes every level.
 - ``signoff.csv``: the main figures of the partitions' whole sign-off runs,
   written by ``signoff run --record``.

@@ -33,8 +33,8 @@ every path between the top and a partition. Open items stand in
 ## Targets
 
 Each figure names its run: `signoff-rce_hash` and `signoff-rce_cluster`
-are the partitions' whole sign-off runs, `ci-2014965` is the CI run of
-commit `2014965`, and the other runs are recorded in `runs/`. Sign-off
+are the partitions' whole sign-off runs, `ci-45a7663` is the CI run of
+commit `45a7663` (which routes every level), `top-91fa29b` is the top's whole run, and the other runs are recorded in `runs/`. Sign-off
 timing is with extracted parasitics, 5% OCV and the uncertainty, in both
 modes at SS, TT and FF. Figures that rest on the typical-only SRAM views
 (timing through an SRAM, power, IR drop) are estimates.
@@ -57,7 +57,7 @@ modes at SS, TT and FF. Figures that rest on the typical-only SRAM views
 | channels between partitions | at most 12 um | 11.88 to 11.99 um | met |
 | SLVT share | at most 32% of cells | 10.25% of 389,646 cells on the routed netlists (`make slvt`) | met |
 | probe round trip | at most 7 cycles | 7 (hash 5 port to port, bench test=latency) | met in simulation |
-| sustained march rate | at least 600 steps per 1,000 cycles | 786 (bench workload, `ci-2014965`) | met in simulation |
+| sustained march rate | at least 600 steps per 1,000 cycles | 786 (bench workload, `ci-45a7663`) | met in simulation |
 | keyframe pass-through | exactly 2 cycles | 2 (bench, every run) | met in simulation |
 | mutants caught | 85% of 30, 70% of 20 control | hash 90/90%, cluster 86.7/85%, top 90/95% | met |
 | coverage | 90% of lines and branches | lines 100%, branches 99.6 to 100% at every level | met |
