@@ -1,4 +1,4 @@
-# Partition abstract from the placed layout
+# Abstract and timing model of a level
 
 set level $::env(LEVEL)
 set out_dir $::env(ABSTRACT_DIR)
@@ -8,13 +8,25 @@ file mkdir $out_dir
 # Read one corner only, so that the model carries that corner's delays
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag [dict get {slow SS typical TT fast FF} $corner]
+# The releases that the flow reads. The kit also holds a later fast RVT
+# release of the simple gates, which the flow does not use.
+set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach vt {L R SL} {
-  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2*.lib*]] {
-    read_liberty $lib
+  dict for {group release} $releases {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${release}.lib*] 0]
   }
 }
 foreach lib {fakeram_256x128 fakeregfile_32x46} {
   read_liberty $lib_dir/$lib.lib
+}
+
+# Read the partitions of a top level by their own model of the same corner
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  foreach dir $::env(PARTITION_VIEWS) {
+    foreach lib [glob $dir/*_$corner.lib] {
+      read_liberty $lib
+    }
+  }
 }
 read_db $::env(DATABASE)
 
