@@ -46,7 +46,8 @@
       "+test=random +seed=6",
       "+test=random +seed=7",
       "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=rotation +seed=9"
+      "+test=rotation +seed=9",
+      "+test=z_keys +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

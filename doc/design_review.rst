@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. Every finding below was accepted and
 the plan was changed. A second review of the specification added the rows
-S1 to S5, and the first layout runs the rows L1 to L4.
+S1 to S5, the first layout runs the rows L1 to L4, and the review of the
+late change the rows E1 and E2.
 
 Top bench runs are named by their ``+test`` and ``+case`` arguments in
 ``designs/rce_top.json``, hash bench runs by their ``+test`` argument in
@@ -208,3 +209,30 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - Hold is repaired again with the shift constraints after the clock
        tree.
      - sign-off ``slack`` in mode shift
+   * - E1
+     - Keys that differ only in z crowd buckets after the late change. The
+       keys (0, 0, -120), (0, 0, -8) and (0, 0, 33) lie in bank 0, rows 71
+       and 73, and bank 7, row 210, before it, and all in bank 7, row 86
+       after it, so the third insert is dropped. The same z values meet
+       for every x and y, and over 2048 consecutive z one column uses 1,050
+       buckets, up to six keys in one.
+     - medium
+     - None in the design, because the requirements fix the mapping. The
+       interface states which keys share a bucket before and after the
+       change, and the drops show in ``insert_overflow`` and INSERT_DROPS.
+     - hash ``z_keys``, patched top ``cases`` with ``z_column``, the patched
+       ``model/test_ref.py``
+   * - E2
+     - The reversed bits added behind the index cone. The index paths are
+       the hash's tightest, +29.6 ps at SS for bit 10 of the insert unit's
+       copy and +31.9 to +48.6 ps for the four queues' copies (run
+       signoff-rce_hash-1c45074), and the worst ends in three XOR2 of 37 to
+       56 ps each. A spare XOR2 after the last of them, with its wire,
+       leaves that path about 10 to 30 ps short, with no spare cycle in the
+       probe loop.
+     - high
+     - In the RTL the reversed bits join the z product, level with
+       ``x_product ^ y_product``. In the netlist each reversed bit goes onto
+       an early operand of its index cone, never behind the last XOR.
+     - sign-off ``slack`` of the ECO'd hash (planned),
+       ``make equiv-hash-eco``

@@ -257,6 +257,35 @@ Inserts are applied in the order they are taken. There is no delete: a core
 reset clears every bucket, so the fusion engine must insert every block
 again after one.
 
+Which keys share a bucket is seen at the ports through dropped inserts and
+shared bucket reads. Two keys share a bucket when their indexes are equal.
+With each coordinate sign-extended to 32 bits and the products taken
+modulo 2^32, the index is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - design
+     - index
+   * - signed off
+     - ``h[10:0]``, where ``h = (x * 73856093) ^ (y * 19349669) ^ (z * 83492791)``
+   * - after the late change
+     - ``h[10:0] ^ reverse(z[10:0])``, where ``reverse`` moves bit i to bit
+       10 - i (z[0] to bit 10, z[10] to bit 0)
+
+Bits 2:0 of the index select the bank and bits 10:3 the row. Only the low
+11 bits of each coordinate reach the index, so keys whose coordinates are
+equal modulo 2048 share a bucket in both designs. Keys with equal z share
+a bucket after the late change exactly when they did before. Keys that
+differ only in z share a bucket before the late change only when their z
+values are 2048 apart. After it, other z values meet as well, and because
+x and y enter by XOR, the same z values meet for every x and y. For
+example the keys (0, 0, -120), (0, 0, -8) and (0, 0, 33) take the banks and
+rows (0, 71), (0, 73) and (7, 210) before the change and all take bank 7,
+row 86 (index 0x2B7) after it, so the third of them to be inserted is
+dropped.
+
 The edges of an insert inside the hash are given in the specification,
 section "Inserts". The hash's port register takes an insert one edge after
 the top at the earliest. At the ports, a probe loaded into the hash's

@@ -1047,6 +1047,10 @@ bench on the cluster (``workload``, ``cases`` with ``block_faces`` and
      - probes and inserts over a few hot buckets
    * - hash ``reset``
      - resets in mid-traffic and an insert in the first cycle after
+   * - hash ``z_keys``
+     - three keys that differ only in z and share a bucket, chosen with the
+       most distinct z[10:0] that the index allows, so the third is dropped,
+       then a column of 256 keys along z in an empty table
    * - top ``workload``
      - a sustained frame, the figure ``steps_per_kcycle`` and the activity
        for power
@@ -1088,20 +1092,124 @@ N >= 600.
 Late change
 -----------
 
-After sign-off the index becomes
-``h[10:0] ^ reverse(z[10:0])``, where ``reverse`` swaps bit i with bit
-10 - i, in the reference model as well. The change stays inside
-``rce_hash_index``, where it folds into the XOR of the z product and adds
-no logic level. It is applied as an ECO on the signed-off hash database:
-the RTL change is a patch in ``eco/`` applied to a copy, and the netlist
-change is made with the spare cells (XOR2, NAND2, inverters and flops,
-inputs tied) that the hash floorplan places near that unit after global
-placement. Synthesis merges the index into the units around it, so
-``flow/spares.tcl`` finds each of the five copies (four probe queues and
-the insert unit) as the logic between its key registers and the registers
-that take the index, and places 16 XOR2, 4 NAND2, 4 inverters and 2 flops
-at its centre: the ECO needs 11 XOR2 a copy. Outline, pins, macros, the clusters and the top stay unchanged,
-and new or changed cells stay under 3% of the hash's instances (about 520
-at the 17,261 cells of the first synthesis, an estimate until the hash is
-signed off). The ECO has its own sign-off configuration with the same
-limits, and flat timing is run again.
+After sign-off the index takes the low 11 bits of z, bit-reversed, by XOR
+(``h[10:0] ^ reverse(z[10:0])``), in the reference model as well. The index
+before and after the change is given in ``doc/interface.rst``, section
+"Insert port". The change stays inside ``rce_hash_index``. The reversed
+bits are XORed onto the z product, and that term meets
+``x_product ^ y_product`` in the same XOR as before, so the index keeps its
+logic depth. Ports, the probe schedule and its latency, credits, the bucket
+rules, the clusters and the top stay as they are.
+
+Index bit i takes z[10 - i], so the bank (index bits 2:0) takes z[10:8].
+A key whose z[10:8] is zero (z from 0 to 255, modulo 2048) keeps its bank
+and moves to another row. Any other key changes bank as well, among them
+every z from -1 to -1792 (z = -1 moves from bank 1, row 9 to bank 6, row
+246). Keys that differ only in z can now share a bucket. Over 2048
+consecutive z values with x and y fixed, the new index uses only 1,050 of
+the 2,048 buckets, with up to six keys in one, where the old index used
+every bucket once. A camera that looks along z therefore sees more dropped
+inserts. The requirements fix the mapping, so the design does not change
+for it, and the drops are counted as before (``insert_overflow``,
+INSERT_DROPS).
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The change is made as an ECO on the signed-off hash database. Synthesis
+merges the index into the units around it, so ``flow/spares.tcl`` finds
+each of the five copies (four probe queues and the insert unit) as the
+logic between its key registers and the registers that take the index,
+and places 16 XOR2, 4 NAND2, 4 inverters and 2 flops at its centre, 130
+spare cells in all, with their inputs tied. The ECO needs 11 XOR2 a copy,
+55 in all. Outline, pins, macros, the clusters and the top stay unchanged,
+and new or changed cells must stay under 3% of the hash's instances, 511
+of the 17,049 synthesized cells of the signed-off hash. The ECO has its own
+sign-off configuration with the same limits, and flat timing is run again.
+
+The index paths are the tightest of the hash. In the signed-off run
+(signoff-rce_hash-1c45074) they have this setup slack at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - worst index bit
+     - slack (ps)
+   * - insert unit
+     - 10
+     - +29.6
+   * - probe queue 0
+     - 9
+     - +34.5
+   * - probe queue 1
+     - 10
+     - +31.9
+   * - probe queue 2
+     - 9
+     - +48.6
+   * - probe queue 3
+     - 9
+     - +45.8
+
+The worst path ends in three XOR2 cells of 37 to 56 ps each. One more XOR2
+after the last of them, with the wire to a spare cell, would leave bit 10
+of the insert unit about 10 to 30 ps short, and the probe loop has no
+spare cycle. Each reversed bit must therefore be XORed onto an early
+operand of its index cone, never behind the last XOR. Bits 10 and 9, the
+worst, take z[0] and z[1], which come straight from the key registers.
+
+Patched sources
+~~~~~~~~~~~~~~~
+
+The signed-off design is never edited for the change, so ``make`` still
+rebuilds its database. Every source change of the ECO is a patch in
+``eco/``, which ``make eco-src`` applies to a copy in ``build/eco/src``
+(``rtl/``, ``model/``, ``tb/`` and ``designs/``, with ``eco/cases`` in
+place of ``tests/cases``). A patch that no longer applies exactly stops
+the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - change
+   * - ``eco/rtl.patch``
+     - ``rtl/rce_hash_index.sv`` alone
+   * - ``eco/model.patch``
+     - The model and the case generator take the new index by default
+       (``--frozen`` gives the old one), the model tests follow, and the
+       generator gains the case ``z_column``.
+   * - ``eco/bench.patch``
+     - The hash bench's index and key builder, and the top bench run of
+       ``z_column``.
+   * - ``eco/cases/``
+     - The cases that the patched generator writes (``make eco-cases``).
+
+You can run the checks of the patched design with these targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it does
+   * - ``make eco-cases-check``
+     - regenerates the cases and compares them with ``eco/cases``
+   * - ``make eco-model-test``
+     - the model tests on the patched model and cases
+   * - ``make eco-bench-hash``, ``make eco-bench-top``
+     - the hash and top benches on the patched copy
+   * - ``make equiv-hash-eco``
+     - proves the ECO netlist equal to the patched RTL
+
+Every regenerated case except ``z_column`` has the same contents as
+before. The only cases that drop inserts (``block_faces``,
+``corner_pressure`` and ``hash_buckets``) drop them against keys of equal
+z, which the change does not separate. The runs that tell the two indexes
+apart are therefore the hash run ``z_keys`` and the top case ``z_column``,
+in which two keys that differ from a wall block only in z (-345 and 506
+against 6, in column (-1, 0)) fill its bucket, the wall block is dropped,
+and 30 rays pass through it. ``designs/rce_hash_eco.json`` describes the
+patched hash for sign-off.
