@@ -13,7 +13,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* 
 RTL_FILES = $(wildcard rtl/*.sv)
 
 # The stage check, the picture, the views and flat timing only read a layout
-FLOW_SETTINGS = $(filter-out flow/check_stage.tcl flow/picture.tcl flow/abstract.tcl flow/flat_timing.tcl,$(wildcard flow/*.tcl)) flow/common.mk \
+FLOW_SETTINGS = $(filter-out flow/check_stage.tcl flow/picture.tcl flow/abstract.tcl flow/handoff_sdc.tcl flow/flat_timing.tcl,$(wildcard flow/*.tcl)) flow/common.mk \
   tools/route_repair.tcl
 
 # Stages are redone when the content of their inputs changes, not their
@@ -113,26 +113,32 @@ $(eval $(call level_rules,hash,rce_hash))
 $(eval $(call level_rules,cluster,rce_cluster))
 $(eval $(call level_rules,top,rce_top,build/rce_cluster/abstract/rce_cluster.lef build/rce_hash/abstract/rce_hash.lef,build/rce_cluster/abstract/rce_cluster.lef build/rce_hash/abstract/rce_hash.lef))
 
-# Partition views, one corner a session. VIEW_STAGE = final takes them from
-# the routed layout with its extracted parasitics, VIEW_STAGE = place from
-# the placed one with estimated wires, so that the top can be placed early.
+# Views of a level, one corner a session. VIEW_STAGE = final takes them
+# from the routed layout with its extracted parasitics, VIEW_STAGE = place
+# from the placed one with estimated wires, so that the top can be placed
+# early. The top's timing model reads its partitions' views of the same
+# corner.
 VIEW_STAGE ?= final
 VIEW_DATABASE = $(if $(filter final,$(VIEW_STAGE)),6_final.odb,3_place.odb)
 VIEW_SPEF = $(if $(filter final,$(VIEW_STAGE)),6_final.spef)
 
+# Rules of one level: $(1) short name, $(2) module, $(3) folders of the
+# partition views that it holds, $(4) the targets that make those views
 define abstract_rules
 build/$(2)/view_stage.txt: FORCE
 	@mkdir -p $$(@D)
 	@echo $$(VIEW_STAGE) | cmp -s - $$@ || echo $$(VIEW_STAGE) > $$@
 
-build/$(2)/abstract/$(2).lef: $$($(2)_RESULTS)/$$(VIEW_DATABASE) flow/abstract.tcl constraints/$(2).func.sdc build/$(2)/view_stage.txt
+build/$(2)/abstract/$(2).lef: $$($(2)_RESULTS)/$$(VIEW_DATABASE) flow/abstract.tcl scripts/abstract_pins.py constraints/$(2).func.sdc build/$(2)/view_stage.txt \
+  $$(foreach dir,$(3),$$(wildcard $$(dir)/*.lib))
 	rm -rf build/$(2)/abstract
 	for corner in slow typical fast; do \
 	  DATABASE=$$< SPEF_FILE=$$(if $$(VIEW_SPEF),$$($(2)_RESULTS)/$$(VIEW_SPEF)) \
-	    LEVEL=$(2) ABSTRACT_DIR=build/$(2)/abstract ABSTRACT_CORNER=$$$$corner \
+	    LEVEL=$(2) ABSTRACT_DIR=build/$(2)/abstract ABSTRACT_CORNER=$$$$corner PARTITION_VIEWS="$(3)" \
 	    FLOW_HOME=$$(FLOW_HOME) $$(LAYOUT) -exit -no_init flow/abstract.tcl > build/$(2)/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 build/$(2)/abstract_$$$$corner.log; exit 1; }; \
 	done
+	python3 scripts/abstract_pins.py build/$(2)/abstract/$(2).lef $$(if $$(filter final,$$(VIEW_STAGE)),--gds $$($(2)_RESULTS)/6_final.gds)
 	echo "$$(VIEW_STAGE) $$<" > build/$(2)/abstract/source.txt
 
 # The top takes a partition's views from the layout at hand. Only a
@@ -145,11 +151,11 @@ $$($(2)_RESULTS)/3_place.odb:
 	$$(MAKE) --no-print-directory place-$(1)
 
 .PHONY: abstract-$(1) views-$(1)
-abstract-$(1): $$(if $$(filter final,$$(VIEW_STAGE)),final-$(1),place-$(1))
+abstract-$(1): $$(if $$(filter final,$$(VIEW_STAGE)),final-$(1),place-$(1)) $(4)
 	$$(MAKE) --no-print-directory build/$(2)/abstract/$(2).lef
 
-# Hand-off views of a routed partition: GDS, LEF, Liberty, netlist, SPEF,
-# SDC, and the DEF and synthesized netlist that its sign-off reads
+# Views of a routed level: GDS, LEF, Liberty, netlist, SPEF, SDC, and the
+# DEF and synthesized netlist that a partition's sign-off reads
 views-$(1): abstract-$(1)
 	@mkdir -p build/views/$(2)
 	cp $$($(2)_RESULTS)/6_final.gds $$($(2)_RESULTS)/6_final.def $$($(2)_RESULTS)/6_final.v $$($(2)_RESULTS)/6_final.spef build/views/$(2)/
@@ -161,3 +167,4 @@ endef
 
 $(eval $(call abstract_rules,hash,rce_hash))
 $(eval $(call abstract_rules,cluster,rce_cluster))
+$(eval $(call abstract_rules,top,rce_top,build/views/rce_cluster build/views/rce_hash,views-cluster views-hash))
