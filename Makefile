@@ -6,12 +6,28 @@
 .PHONY: all
 all: place-hash place-cluster place-top
 
+# The late ECO on the hash: the targets that build it and its views, where
+# they are written, and the sign-off configurations of the ECO'd hash and
+# of the top on its views
+ECO_TARGETS ?= eco-hash views-hash-eco
+ECO_RESULTS ?= build/rce_hash_eco/results
+ECO_VIEWS ?= build/views/rce_hash_eco
+ECO_HASH_CONFIG ?= rce_hash_eco
+ECO_TOP_CONFIG ?= rce_top_eco
+
+# Shell test that make has a rule for the target named in $(1)
+make_knows = $(MAKE) --no-print-directory -pq .no-such-target 2>/dev/null | grep -q "^$(1):"
+
 include tools/flow.mk
+include tools/eco.mk
 include tools/ci.mk
+include tools/handoff.mk
 -include model/Makefile.model
 -include tools/sim.mk
 -include tools/flat.mk
 -include tools/checks.mk
+include eco/patch.mk
+include tools/eco_equiv.mk
 
 .PHONY: check-floorplan
 check-floorplan:
@@ -80,3 +96,75 @@ picture:
 	  || { tail -5 build/picture/$(PICTURE_NAME).log; exit 1; }
 	magick build/picture/$(PICTURE_NAME).png -resize 800x800 -colors 128 doc/images/$(PICTURE_NAME).png
 	@echo "picture: doc/images/$(PICTURE_NAME).png from $(PICTURE_DEF)"
+
+# Whole sign-off from a clean checkout: every level and the ECO built to
+# GDS, each configuration judged alone, then flat timing and the project's
+# own checks. A failed step does not stop the ones after it. The summary
+# lists every verdict, and any line but a pass fails the target at the end.
+SIGNOFF_DIR = build/signoff
+SIGNOFF_LOGS = $(SIGNOFF_DIR)/logs
+SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary.txt
+SIGNOFF_JOBS ?= 4
+RECORD ?= 0
+ECO_NETLISTS = $(SIGNOFF_DIR)/eco_netlists
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# Run step $(1), the shell command $(2), and note its outcome. A dry run
+# only shows the command.
+define signoff_step
+	$(if $(DRY_RUN),-$(2),@echo "== signoff step $(1)"; \
+	{ ( $(2) ); echo $$? > $(SIGNOFF_LOGS)/$(1).status; } 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+	if [ "$$(cat $(SIGNOFF_LOGS)/$(1).status 2>/dev/null)" = 0 ]; then echo "PASS $(1)" >> $(SIGNOFF_SUMMARY); \
+	else echo "FAIL $(1): log $(SIGNOFF_LOGS)/$(1).log" | tee -a $(SIGNOFF_SUMMARY); fi)
+endef
+
+# Judge configuration $(1) with the sign-off command and note its verdict.
+# Each run writes build/signoff/$(1)/.
+define signoff_run
+	@echo "== signoff run signoff/$(1).toml"; \
+	if [ ! -f signoff/$(1).toml ]; then echo "FAIL $(1): no signoff/$(1).toml" | tee -a $(SIGNOFF_SUMMARY); \
+	else \
+	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b' $(SIGNOFF_LOGS)/$(1).log | tail -1); \
+	  echo "$${verdict:-FAIL $(1): no verdict, log $(SIGNOFF_LOGS)/$(1).log}" >> $(SIGNOFF_SUMMARY); \
+	fi
+endef
+
+# Show the summary, and fail unless every line of it is a pass
+define signoff_verdict
+	@echo "== signoff summary ($(SIGNOFF_SUMMARY))"; cat $(SIGNOFF_SUMMARY); \
+	if grep -v -e '^PASS ' -e '^SIGNOFF PASS' $(SIGNOFF_SUMMARY) > /dev/null; then \
+	  echo "FAIL signoff: $$(grep -c -v -e '^PASS ' -e '^SIGNOFF PASS' $(SIGNOFF_SUMMARY)) of $$(wc -l < $(SIGNOFF_SUMMARY)) lines are not a pass"; exit 1; \
+	else echo "PASS signoff: every level signed off and every check passed"; fi
+endef
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_SUMMARY) $(ECO_NETLISTS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,build-partitions,$(MAKE) --no-print-directory final-hash final-cluster)
+	$(call signoff_step,views-partitions,$(MAKE) --no-print-directory views-hash views-cluster)
+	$(call signoff_step,build-top,$(MAKE) --no-print-directory final-top)
+	$(call signoff_step,build-eco,for target in $(ECO_TARGETS); do \
+	  $(call make_knows,$$target) || { echo "FAIL build-eco: make has no target $$target"; exit 1; }; done \
+	  && $(MAKE) --no-print-directory $(ECO_TARGETS))
+	$(call signoff_run,rce_hash)
+	$(call signoff_run,rce_cluster)
+	$(call signoff_run,rce_top)
+	$(call signoff_run,$(ECO_HASH_CONFIG))
+	$(call signoff_run,$(ECO_TOP_CONFIG))
+	$(call signoff_step,flat,$(MAKE) --no-print-directory flat)
+	$(call signoff_step,flat-eco,$(MAKE) --no-print-directory flat FLAT_HASH=$(SIGNOFF_DIR)/$(ECO_HASH_CONFIG) FLAT_NAME=eco)
+	$(call signoff_step,eco-netlists,mkdir -p $(ECO_NETLISTS) \
+	  && cp $(rce_top_RESULTS)/6_final.v $(ECO_NETLISTS)/rce_top.v \
+	  && cp $(rce_cluster_RESULTS)/6_final.v $(ECO_NETLISTS)/rce_cluster.v \
+	  && cp $(ECO_RESULTS)/6_final.v $(ECO_NETLISTS)/rce_hash.v)
+	$(call signoff_step,scan-shift,$(MAKE) --no-print-directory scan-shift)
+	$(call signoff_step,scan-shift-eco,$(MAKE) --no-print-directory scan-shift NETLIST_DIR=$(ECO_NETLISTS) CHECKS_DIR=build/checks/eco)
+	$(call signoff_step,reset-x-rtl,$(MAKE) --no-print-directory reset-x)
+	$(call signoff_step,reset-x-layout,$(MAKE) --no-print-directory reset-x VIEW=layout)
+	$(call signoff_step,reset-x-layout-eco,$(MAKE) --no-print-directory reset-x VIEW=layout NETLIST_DIR=$(ECO_NETLISTS) CHECKS_DIR=build/checks/eco)
+	$(call signoff_step,slvt,$(MAKE) --no-print-directory slvt)
+	$(call signoff_step,slvt-eco,$(MAKE) --no-print-directory slvt NETLIST_DIR=$(ECO_NETLISTS))
+	$(call signoff_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+	$(signoff_verdict)

@@ -78,6 +78,8 @@ signs a level off.
 | `make final-hash`, `final-cluster`, `views-hash`, `views-cluster`, `final-top` | routing to GDS, the partitions' hand-off views, and the top on them |
 | `signoff run signoff/rce_LEVEL.toml` | a whole sign-off run of one level (the partitions first) |
 | `make flat` | flat timing across the levels from the sign-off runs' outputs |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC of every level, the ECO'd hash included, under `build/handoff/` |
+| `make signoff` | every level and the ECO rebuilt, each sign-off configuration run in turn, flat timing and the own checks, with the verdicts in `build/signoff/summary.txt` (`RECORD=1` records the figures) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f tools/sim.mk bench-top`, `bench-hash` | the testbenches |
 | `make reset-x`, `scan-shift`, `slvt` | the project's own checks |
@@ -91,5 +93,6 @@ nothing in it is committed.
 - `doc/plan.rst`: the specification, with floorplan, clocking and resets.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
 - `doc/design_review.rst`: review findings and what covers each.
+- `doc/integration.rst`: the hand-off views, budgets, clocks, resets, scan, supply and keep-outs for chip integration.
 - `model/README.rst`: the protocol models; `tests/README.rst`: the project's own checks.
 - `runs/README.rst`: the table of runs and the records behind them.
