@@ -138,7 +138,7 @@ module rce_fetch
   rce_arbiter #(.N(CLUSTERS)) u_arbiter (
     .clk         (clk),
     .rst_n       (reset_n),
-    .request     (queue_ready & {CLUSTERS{free_any && issue_space && !stop}}),
+    .request     (queue_ready & {CLUSTERS{free_any && issue_space && !stop_next}}),
     .grant       (grant),
     .grant_index (grant_index),
     .granted     (issue)
@@ -149,6 +149,9 @@ module rce_fetch
   assign issue_block = issue_request[QUEUED_W-1:FETCH_TAG_W];
 
   // The skid entry was never raised on the bus, so a drain drops it. The
+  // address stage stops on stop_next, which rises in the first cycle of the
+  // drain, because the stop copy arrives two cycles later and would let a
+  // request that reached the queue meanwhile go out as a new address. The
   // ready input only enables the output stage, whose next value is chosen
   // from registers, because the pin leaves little of the cycle.
   logic                    skid_drop;
@@ -156,8 +159,8 @@ module rce_fetch
   logic [AXI_ID_W-1:0]     next_id;
   logic [BLOCK_ADDR_W-1:0] next_block;
 
-  assign skid_drop = stop && skid_valid;
-  assign next_valid = skid_valid ? !stop : issue;
+  assign skid_drop = stop_next && skid_valid;
+  assign next_valid = skid_valid ? !stop_next : issue;
   assign next_id = skid_valid ? skid_id : free_index;
   assign next_block = skid_valid ? skid_block : issue_block;
 
@@ -179,7 +182,7 @@ module rce_fetch
       skid_id <= '0;
       skid_block <= '0;
     end else begin
-      skid_valid <= !stop && !output_free && (skid_valid || issue);
+      skid_valid <= !stop_next && !output_free && (skid_valid || issue);
       if (issue) begin
         skid_id <= free_index;
         skid_block <= issue_block;

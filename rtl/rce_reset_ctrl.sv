@@ -105,17 +105,19 @@ module rce_reset_ctrl
     end
   end
 
-  // The stop ahead of the drain state, for credit outputs that must be low
-  // in the first cycle of the drain. It stays high one cycle too long on
-  // leaving the hold, while every unit is still in reset.
+  // The stop ahead of the drain state leaves without a register here, so
+  // that its copy beside the AXI masters is high in the first cycle of the
+  // drain and no address stage starts a transfer then. On leaving the hold
+  // its copies fall a cycle before those of the drain state, while every
+  // unit is still in reset.
   assign stop_soon = !core_pin_n || (state != RUN);
+  assign core_stop_next = stop_soon;
 
   // Send the drain state and the reset through one register here and one
   // beside their users, so the units see the drain two cycles after this
   // controller and every core register leaves reset in the same cycle.
   always_ff @(posedge core_clk) begin
     core_stop <= state != RUN;
-    core_stop_next <= stop_soon;
     tree_rst_n <= state != HOLD;
     view_source_n <= tree_rst_n;
   end

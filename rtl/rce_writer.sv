@@ -261,12 +261,14 @@ module rce_writer
   assign {pair_word, pair_data} = held_head;
 
   // Output stage. Address and data are raised together and each is held
-  // until its ready. A drain raises nothing new.
+  // until its ready. It stops on stop_next, which rises in the first cycle
+  // of the drain, because a pair popped before the stop copy arrives would
+  // go out as a new address in the drain.
   logic output_free;
   logic output_clk;
 
   assign output_free = (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready);
-  assign held_pop = output_free && held_ready && !stop;
+  assign held_pop = output_free && held_ready && !stop_next;
 
   rce_clock_gate u_output_gate (
     .clk       (clk),
