@@ -37,6 +37,7 @@
     "rtl/rce_sram_256x128.sv",
     "rtl/rce_sync.sv",
     "rtl/rce_tag_table.sv",
+    "rtl/rce_test_mux.sv",
     "rtl/rce_toggle_sync.sv",
     "rtl/rce_top.sv",
     "rtl/rce_writer.sv"

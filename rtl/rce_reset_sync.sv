@@ -18,6 +18,11 @@ module rce_reset_sync (
   end
 
   // Hand the reset to the pin in test mode so that scan controls it.
-  assign sync_rst_n = test_mode ? async_rst_n : stage2;
+  rce_test_mux u_test_mux (
+    .test_mode  (test_mode),
+    .test_value (async_rst_n),
+    .func_value (stage2),
+    .selected   (sync_rst_n)
+  );
 
 endmodule

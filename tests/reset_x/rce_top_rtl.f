@@ -1,6 +1,8 @@
 tb/models/fakeram_256x128.v
 tb/models/fakeregfile_32x46.v
 tb/models/ICGx1_ASAP7_75t_R.v
+tb/models/INVx1_ASAP7_75t_R.v
+tb/models/AO22x1_ASAP7_75t_R.v
 rtl/rce_pkg.sv
 rtl/rce_arbiter.sv
 rtl/rce_block_cache.sv
@@ -37,6 +39,7 @@ rtl/rce_sampler_lerp.sv
 rtl/rce_sram_256x128.sv
 rtl/rce_sync.sv
 rtl/rce_tag_table.sv
+rtl/rce_test_mux.sv
 rtl/rce_toggle_sync.sv
 rtl/rce_top.sv
 rtl/rce_writer.sv
