@@ -4,12 +4,14 @@
 #   make -f tools/sim.mk bench-hash
 #   make -f tools/sim.mk bench-top
 #   make -f tools/sim.mk bench-four-state
+#   make -f tools/sim.mk partition-links
 
 SIM_DIR ?= build/bench
 SIM_THREADS ?= 4
 PERIOD_NS ?= 0.709
 BENCH_ARGS ?=
-MODELS = tb/models/fakeram_256x128.v tb/models/fakeregfile_32x46.v tb/models/ICGx1_ASAP7_75t_R.v
+MODELS = tb/models/fakeram_256x128.v tb/models/fakeregfile_32x46.v tb/models/ICGx1_ASAP7_75t_R.v \
+  tb/models/INVx1_ASAP7_75t_R.v tb/models/AO22x1_ASAP7_75t_R.v
 
 # Poppy builds the two-state benches through its Verilator interface, with
 # Verilator's own options, so the runs match the sign-off bench check.
@@ -21,7 +23,7 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 design_files = $(shell python3 -c "import json; d = json.load(open('designs/$(1).json')); print(' '.join(d['files'] + d['bench']['files']))")
 design_runs = $(shell python3 -c "import json; d = json.load(open('designs/$(1).json')); print('\n'.join(a.replace(' ', '~') for a in d['bench']['plusargs']))")
 
-.PHONY: bench-hash bench-top bench-hash-build bench-top-build bench-four-state
+.PHONY: bench-hash bench-top bench-hash-build bench-top-build bench-four-state partition-links
 
 # Build one bench
 define build_bench
@@ -79,3 +81,22 @@ endef
 bench-four-state:
 	$(call four_state_run,hash,$(FOUR_STATE_HASH_ARGS))
 	$(call four_state_run,top,$(FOUR_STATE_TOP_ARGS))
+
+# The top bench inside checks on the ports between the partitions, which
+# the bench itself may not reach
+LINK_CHECKS = tests/partition_links/rce_partition_checks.sv tests/partition_links/rce_partition_links_tb.sv
+
+partition-links:
+	@echo "== building the partition link checks"
+	@mkdir -p $(SIM_DIR)/links
+	@$(VERILATE) $(VERILATOR_FLAGS) --top-module rce_partition_links_tb -Mdir $(SIM_DIR)/links/obj -o Vlinks \
+	  $(MODELS) $(call design_files,rce_top) $(LINK_CHECKS) > $(SIM_DIR)/links/build.log 2>&1 || (grep -m20 -i 'error' $(SIM_DIR)/links/build.log; exit 1)
+	@echo "== running the partition link checks"
+	@fail=0; for run in $(call design_runs,rce_top); do \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	  $(SIM_DIR)/links/obj/Vlinks $$args $(BENCH_ARGS) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/links/$$name.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(SIM_DIR)/links/$$name.log && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(SIM_DIR)/links/$$name.log; then \
+	    echo "  pass  $$name"; \
+	  else echo "  FAIL  $$name  $$(grep -m1 'BENCH FAIL\|%Error' $(SIM_DIR)/links/$$name.log)"; fail=1; fi; \
+	  grep '^links:' $(SIM_DIR)/links/$$name.log | sed 's/^/        /'; \
+	done; exit $$fail
