@@ -8,6 +8,9 @@ the plan was changed. A second review of the specification added the rows
 S1 to S5, the first layout runs the rows L1 to L4, and the review of the
 late change the rows E1 and E2.
 
+Checks of the core reset's drain, of when an insert is seen and of the
+reset synchronizer's netlist added the rows D1 to D4.
+
 Top bench runs are named by their ``+test`` and ``+case`` arguments in
 ``designs/rce_top.json``, hash bench runs by their ``+test`` argument in
 ``designs/rce_hash.json``. The Murphi models are ``model/probe_fill.m``
@@ -166,11 +169,12 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - Samples that hold some blocks while waiting for others can fill all
        16 slots, and no ray can go on.
      - high
-     - A sample pins its blocks only from lookup to bank read, and only the
-       oldest waiting ray reserves the blocks filled for it.
+     - A sample pins its blocks only from lookup to bank read. While one
+       ray holds, the miss unit takes only that ray's misses, and only the
+       blocks filled during the holding are reserved.
      - top ``cases`` with ``block_faces`` (an eight-block corner sample),
-       ``tag_table.m`` for the model's holder rule. The built holder rule
-       is not model-checked (specification, section "Protocol models").
+       ``corner_pressure`` and ``lookup_race``, ``tag_table.m`` with the
+       built holder rule
    * - S5
      - After a core reset alone, the AHB registers and the core's copy of
        the configuration disagree.
@@ -236,3 +240,47 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
        an early operand of its index cone, never behind the last XOR.
      - sign-off ``slack`` of the ECO'd hash (planned),
        ``make equiv-hash-eco``
+   * - D1
+     - A core reset alone whose pin is first sampled low one or two edges
+       after a cluster sends a fetch request, with the read address channel
+       free, raised a new read address on edge 4 or 5 (case
+       ``lookup_race``: address 0x0028FC00 on edge 4). A result reaching the
+       writer's output stage did the same on the write channel. The address
+       stages stopped on the copy of the drain state, which arrives on
+       edge 5.
+     - high
+     - The controller sends its drain request without a register, and the
+       address stages and the fetch unit's skid entry stop on its copy,
+       which is high from edge 3.
+     - top ``fill_sweep`` with ``lookup_race``
+   * - D2
+     - The plan stopped rays and credits in the first cycle of the drain.
+       The RTL sends rays to the clusters up to edge 17 and fetch and
+       result credits up to edge 4 (edge 5 before D1), and the hash, which
+       has no drain input, returns probe credits up to the internal reset.
+     - low
+     - The specification states the edges. The probe link stays undrained,
+       because the internal reset clears both of its ends in the same
+       cycle, the wires between the partitions carry only buffers, and the
+       hash is signed off.
+     - partition link check on every top run (rays up to edge 14 and
+       credits up to edge 4 measured)
+   * - D3
+     - The bound of n + 36 edges for a probe to see an insert through the
+       top's queue was derived only. No run compared a probe's response
+       with the inserts of its key.
+     - low
+     - None in the design. The top bench moves keys between two pointers
+       while frames run, and the partition link check judges every probe
+       response against the bound.
+     - partition link check, top ``cases`` with ``+reinsert=1`` (worst
+       measured 4 edges late, bound 36)
+   * - D4
+     - Synthesis wrote the test-mode mux of ``rce_reset_sync`` as a sum of
+       products with the consensus term (``core_rst_n`` and stage 2), so in
+       function mode the raw reset pin reached ``insert_pin_seen_n`` and
+       ``insert_ready`` through logic that ``test_mode`` does not cut.
+     - medium
+     - The mux is built from an instantiated INVx1 and AO22x1 behind
+       ``rce_test_mux``, which synthesis keeps as they are.
+     - sign-off ``crossings``

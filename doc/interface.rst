@@ -988,19 +988,25 @@ reset sequence and its lengths are in the specification, section
    * - port
      - behaviour
    * - AXI4 read and write
-     - During the drain of a core reset alone, no new address is raised.
-       A raised VALID stays until its READY. Every outstanding R beat and B
-       response is taken and dropped. In the internal reset every VALID and
-       READY output is low. When both resets are asserted there is no
-       drain.
+     - Count the first ``core_clk`` edge that samples ``core_rst_n`` low as
+       edge 1. The drain of a core reset alone starts on edge 3, and from
+       edge 4 on no new address is raised. A raised VALID stays until its
+       READY. Every outstanding R beat and B response is taken and dropped.
+       In the internal reset every VALID and READY output is low. When both
+       resets are asserted there is no drain.
    * - insert
      - ``insert_ready`` is low from the first cycle of the drain until the
        bucket clear after the reset is done. An insert taken before the
        drain is lost with the clear, also one still in the top's queue.
    * - rays, results, probes, fetches, fills
-     - Credits stop in the first cycle of the drain. Every ray, probe,
-       fetch and result in flight is dropped with the internal reset, and
-       credits start again from zero.
+     - A fetch or result credit reaches a cluster on edge 4 at the latest,
+       counted as above. The ray generator issues no ray after edge 5, and
+       a ray takes 12 stages and the link register, so rays reach the
+       clusters up to edge 17. The probe link is not drained: the hash has
+       no drain input and returns a credit for every probe that it takes,
+       up to the internal reset. Every ray, probe, fetch and result in
+       flight is dropped with the internal reset, and credits start again
+       from zero.
    * - AHB-Lite
      - While the fabric reset is asserted, ``ahb_hreadyout`` is high and
        transfers are ignored. The first transfer taken is the one whose

@@ -545,16 +545,27 @@ Core reset
 The reset controller (``rce_reset_ctrl``) sees the pin two core edges
 after it is sampled low and then runs a drain and a hold.
 
-In the first cycle of the drain, ``insert_ready`` drops and the top stops
-sending credits and rays. The fetch unit and the writer hold every raised
-VALID until its READY, raise nothing new, and take and drop every
-outstanding R beat and B response. The fetch unit drops its skid entry,
-which was never raised on the bus. Fill beats and results that arrive in
-the drain are dropped. Because every write is one beat whose address and
-data are raised together, no accepted address ever waits for its data, so
-the drain never has to send a beat with WSTRB zero. The drain ends when
-both AXI masters report nothing outstanding, which depends on the NoC
-alone.
+In the first cycle of the drain, ``insert_ready`` drops and the address
+stages of the fetch unit and the writer stop. They stop on a copy of the
+controller's drain request (``core_stop_next``), which the controller
+sends without a register of its own. The copy beside them is then high
+from the first cycle of the drain, two cycles ahead of the copy of the
+drain state, and a request that reaches an address stage in that cycle
+is held back and dropped with the internal reset. The fetch and result
+credits stop a cycle later and the ray generator two cycles later. Rays
+already in its 12 stages still reach the clusters, which drop them with
+the internal reset. The probe link is not drained: the hash has no drain
+input and keeps returning probe credits, and the internal reset clears
+both ends of the link in the same cycle. The edges at the ports are given
+in ``doc/interface.rst``, section "Ports in reset". The fetch unit and the
+writer hold every raised VALID until its READY, raise nothing new, and
+take and drop every outstanding R beat and B response. The fetch unit
+drops its skid entry, which was never raised on the bus. Fill beats and
+results that arrive in the drain are dropped. Because every write is one
+beat whose address and data are raised together, no accepted address ever
+waits for its data, so the drain never has to send a beat with WSTRB
+zero. The drain ends when both AXI masters report nothing outstanding,
+which depends on the NoC alone.
 
 The hold is the internal reset. It lasts at least 16 core cycles and until
 the synchronized pin is released. While both resets are seen asserted
@@ -1059,7 +1070,11 @@ bench on the cluster (``workload``, ``cases`` with ``block_faces`` and
        ``entry_surface``, ``block_faces``, ``frames``, ``hash_buckets``,
        ``random_scene``, ``volume_edge``, ``wide_angle``, ``result_order``
        (each cluster's writes alternate between its two tiles) and
-       ``norm_sweep`` (every segment of the 1/\|d\| table)
+       ``norm_sweep`` (every segment of the 1/\|d\| table). With
+       ``+reinsert=1`` every entry is inserted again during each frame, and
+       each pass moves the keys between their blocks and copies of them at
+       pointers that the case leaves unused, so that probes see their
+       pointer change while no result does.
    * - top ``axi``
      - back-pressure, long read latency, interleaved beats and error
        responses
@@ -1074,12 +1089,21 @@ bench on the cluster (``workload``, ``cases`` with ``block_faces`` and
    * - top ``reset_sweep``
      - a reset of each domain in each core cycle of a configuration and a
        status transfer
+   * - top ``fill_sweep``
+     - the first frame of ``lookup_race`` at read latencies of 4 to 15
+       cycles, then a core reset alone with its pin first sampled low 2 to
+       5 edges before a read address and a write address of that frame,
+       and once with a read address waiting and another in the skid entry,
+       with ARREADY held low and no address new from edge 4 on
 
 The project's own checks (``tests/README.rst``) are a four-state
 simulation of each level in which no control output is unknown after reset
 (``make reset-x``), a scan shift simulation through every chain
-(``make scan-shift``), the SLVT share (``make slvt``) and flat timing
-across the levels (``make flat``).
+(``make scan-shift``), the SLVT share (``make slvt``), flat timing
+across the levels (``make flat``) and the partition link check, which runs
+the top bench with checks on the ports between the partitions: the drain
+edges of rays and credits, and that a probe sees every insert taken 36
+edges before it.
 
 The workload run prints ``FIGURE steps_per_kcycle N``. N is the lowest over
 the eight pipelines of PERF_STEPS x 1000 / PERF_CYCLES, counted in window

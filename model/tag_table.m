@@ -7,10 +7,11 @@ const
   KEYS: 8;
   SAMPLES: 2;
 
-  -- Variant switches. The checked design is RESERVE_MODE 0 with both
-  -- bypasses and the flush on; the other settings are the bad inputs.
-  RESERVE_MODE: 0;      -- 0 oldest waiting ray, 1 every waiting ray, 2 none
-  WAKE_BYPASS: true;
+  -- Variant switches. The checked design has every switch at its first
+  -- value; the other settings are the bad inputs.
+  HOLDER_ONLY: true;    -- false: the idle miss unit takes any ray's miss
+  RELEASE_WAKES: true;  -- false: the end of a holding wakes no waiting ray
+  WAKE_BYPASS: true;    -- false: a lookup that meets a completion may wait
   EVICT_BYPASS: true;
   FLUSH_ON_START: true;
 
@@ -24,46 +25,44 @@ type
   sample_t: 0..SAMPLES-1;
 
   slot_state_t: enum { SLOT_EMPTY, SLOT_REQUESTED, SLOT_FILLING, SLOT_VALID };
-  ray_state_t: enum { RAY_OUT, RAY_READY, RAY_WAIT_BLOCK, RAY_WAIT_MISS, RAY_READ, RAY_DONE };
-  miss_state_t: enum { MISS_IDLE, MISS_PROBING, MISS_RESOLVED };
+  ray_state_t: enum { RAY_OUT, RAY_READY, RAY_WAIT, RAY_READ, RAY_DONE };
+  miss_state_t: enum { MISS_IDLE, MISS_PROBING, MISS_VICTIM, MISS_FILL };
 
   slot_rec: record
     state: slot_state_t;
     key: key_t;
     data: key_t;          -- block whose voxels the slot holds
     current: boolean;     -- filled in this frame
-    holder: ray_sel_t;    -- reserving ray, RAYS when none
+    reserved: boolean;
   end;
 
   entry_rec: record
     valid: boolean;
     key: key_t;
     current: boolean;
-    holder: ray_sel_t;
   end;
 
   ray_rec: record
     state: ray_state_t;
     sample: sample_t;
-    wait_key: key_t;
-    missed: boolean;      -- current sample has waited at least once
   end;
 
   miss_rec: record
     state: miss_state_t;
     key: key_t;
-    hit: boolean;
+    slot: slot_t;
   end;
 
   pipe_rec: record
     started: boolean;
     slot: array [slot_t] of slot_rec;
     entry: array [entry_t] of entry_rec;
+    free_pointer: entry_t;
     ray: array [ray_t] of ray_rec;
     miss: miss_rec;
+    holder: ray_sel_t;
     pin: array [slot_t] of boolean;
     read_ray: ray_sel_t;
-    owner: ray_sel_t;
     arrived: 0..RAYS;
   end;
 
@@ -120,36 +119,16 @@ begin
   return known_free(q, k);
 end;
 
--- Ray selection
-function oldest_ready(q: pipe_rec): ray_sel_t;
+function any_ready(q: pipe_rec): boolean;
 begin
-  for r: ray_t do
-    if q.ray[r].state = RAY_READY then return r; end;
-  end;
-  return RAYS;
+  return exists r: ray_t do q.ray[r].state = RAY_READY end;
 end;
 
-function oldest_missed(q: pipe_rec): ray_sel_t;
-begin
-  for r: ray_t do
-    if q.ray[r].state != RAY_OUT & q.ray[r].state != RAY_DONE & q.ray[r].missed then return r; end;
-  end;
-  return RAYS;
-end;
-
-function waiter(q: pipe_rec; k: key_t): ray_sel_t;
-begin
-  for r: ray_t do
-    if q.ray[r].state = RAY_WAIT_BLOCK & q.ray[r].wait_key = k then return r; end;
-  end;
-  return RAYS;
-end;
-
--- Allocation
+-- Victim search
 function evictable(q: pipe_rec; s: slot_t): boolean;
 begin
   if q.slot[s].state = SLOT_EMPTY then return true; end;
-  return q.slot[s].state = SLOT_VALID & !q.pin[s] & q.slot[s].holder = RAYS;
+  return q.slot[s].state = SLOT_VALID & !q.pin[s] & !q.slot[s].reserved;
 end;
 
 function any_evictable(q: pipe_rec): boolean;
@@ -157,49 +136,22 @@ begin
   return exists s: slot_t do evictable(q, s) end;
 end;
 
-function holder_for(q: pipe_rec; k: key_t): ray_sel_t;
-var r: ray_sel_t;
-begin
-  r := waiter(q, k);
-  if RESERVE_MODE = 0 & r != RAYS & r = q.owner then return r; end;
-  if RESERVE_MODE = 1 then return r; end;
-  return RAYS;
-end;
-
-function allocation_possible(q: pipe_rec): boolean;
-begin
-  if q.miss.hit then return any_evictable(q); end;
-  return exists e: entry_t do !q.entry[e].valid | q.entry[e].holder = RAYS end;
-end;
-
 -- Ray progress
 procedure finish_sample(var q: pipe_rec; r: ray_t);
 begin
-  q.ray[r].missed := false;
   if q.ray[r].sample = last_sample(r) then
     q.ray[r].state := RAY_DONE;
     undefine q.ray[r].sample;
-    undefine q.ray[r].wait_key;
   else
     q.ray[r].sample := q.ray[r].sample + 1;
     q.ray[r].state := RAY_READY;
   end;
 end;
 
-procedure wake_block(var q: pipe_rec; o: pipe_rec; k: key_t);
+procedure wake_waiting(var q: pipe_rec; o: pipe_rec);
 begin
   for r: ray_t do
-    if o.ray[r].state = RAY_WAIT_BLOCK & o.ray[r].wait_key = k then
-      q.ray[r].state := RAY_READY;
-      undefine q.ray[r].wait_key;
-    end;
-  end;
-end;
-
-procedure wake_miss(var q: pipe_rec; o: pipe_rec);
-begin
-  for r: ray_t do
-    if o.ray[r].state = RAY_WAIT_MISS then q.ray[r].state := RAY_READY; end;
+    if o.ray[r].state = RAY_WAIT then q.ray[r].state := RAY_READY; end;
   end;
 end;
 
@@ -214,7 +166,7 @@ begin
     undefine pipe.slot[s].key;
     undefine pipe.slot[s].data;
     undefine pipe.slot[s].current;
-    pipe.slot[s].holder := RAYS;
+    pipe.slot[s].reserved := false;
     pipe.pin[s] := false;
   end;
   pipe.slot[0].state := SLOT_VALID;
@@ -224,23 +176,20 @@ begin
   pipe.entry[0].valid := true;
   pipe.entry[0].key := 0;
   pipe.entry[0].current := false;
-  pipe.entry[0].holder := RAYS;
   pipe.entry[1].valid := false;
   undefine pipe.entry[1].key;
   undefine pipe.entry[1].current;
-  pipe.entry[1].holder := RAYS;
+  pipe.free_pointer := 1;
 
   for r: ray_t do
     pipe.ray[r].state := RAY_OUT;
     undefine pipe.ray[r].sample;
-    undefine pipe.ray[r].wait_key;
-    pipe.ray[r].missed := false;
   end;
   pipe.miss.state := MISS_IDLE;
   undefine pipe.miss.key;
-  undefine pipe.miss.hit;
+  undefine pipe.miss.slot;
+  pipe.holder := RAYS;
   pipe.read_ray := RAYS;
-  pipe.owner := RAYS;
   pipe.arrived := 0;
 end;
 
@@ -257,6 +206,7 @@ begin
       undefine pipe.slot[s].key;
       undefine pipe.slot[s].data;
       undefine pipe.slot[s].current;
+      pipe.slot[s].reserved := false;
     end;
     for e: entry_t do
       pipe.entry[e].valid := false;
@@ -264,107 +214,95 @@ begin
       undefine pipe.entry[e].current;
     end;
   end;
+  pipe.holder := RAYS;
   pipe.started := true;
 end;
 
 -- One clock cycle. The ruleset picks what arrives from outside the
--- pipeline in this cycle: a fill beat for one slot, a probe response, a new
--- ray, and the victim that an allocation takes.
-ruleset fill: slot_sel_t; response: boolean; arrival: boolean; victim: slot_t; free_victim: entry_t do
+-- pipeline in this cycle (a fill beat, a probe response, a new ray), the
+-- ray that the issue stage sends to the lookup and the victim slot.
+ruleset fill: boolean; response: boolean; arrival: boolean; pick: ray_sel_t; victim: slot_sel_t do
 rule "cycle"
   pipe.started
-  & (fill = SLOTS | pipe.slot[fill].state = SLOT_REQUESTED | pipe.slot[fill].state = SLOT_FILLING)
+  & (!fill | pipe.miss.state = MISS_FILL)
   & (!response | pipe.miss.state = MISS_PROBING)
   & (!arrival | pipe.arrived < RAYS)
-  & (victim = 0 | pipe.miss.state = MISS_RESOLVED & pipe.miss.hit & evictable(pipe, victim))
-  & (free_victim = 0 | pipe.miss.state = MISS_RESOLVED & !pipe.miss.hit)
-  & (fill != SLOTS | response | arrival | pipe.read_ray != RAYS | oldest_ready(pipe) != RAYS
-     | pipe.miss.state = MISS_RESOLVED & allocation_possible(pipe))
+  & (pick = RAYS
+     | pipe.ray[pick].state = RAY_READY & (pipe.read_ray = RAYS | !fill))
+  & (pick != RAYS | !any_ready(pipe) | pipe.read_ray != RAYS & fill)
+  & (victim = SLOTS & (pipe.miss.state != MISS_VICTIM | !any_evictable(pipe))
+     | victim != SLOTS & pipe.miss.state = MISS_VICTIM & evictable(pipe, victim))
+  & (fill | response | arrival | pick != RAYS | pipe.read_ray != RAYS | victim != SLOTS)
 ==>
 var
   o: pipe_rec;
-  r: ray_sel_t;
+  r: ray_t;
   s: slot_sel_t;
   k: key_t;
+  e: entry_t;
   all_present: boolean;
   missing: boolean;
   first_missing: key_t;
   read_now: boolean;
-  freed_key: boolean;
-  filled_key: boolean;
-  fill_key: key_t;
-  free_key: key_t;
-  miss_freed: boolean;
-  lookup_ray: ray_sel_t;
+  filled: boolean;
+  complete: boolean;
+  release: boolean;
   held: boolean;
 begin
   o := pipe;
-  filled_key := false;
-  freed_key := false;
-  miss_freed := false;
-  undefine fill_key;
-  undefine free_key;
-
-  -- pick the ray that looks up in this cycle
-  read_now := o.read_ray != RAYS & fill = SLOTS;
-  lookup_ray := RAYS;
-  if o.read_ray = RAYS | read_now then
-    lookup_ray := oldest_ready(o);
-  end;
+  filled := false;
+  complete := false;
+  release := false;
+  read_now := o.read_ray != RAYS & !fill;
 
   -- deliver fill beat, first or last
-  if fill != SLOTS then
-    if o.slot[fill].state = SLOT_REQUESTED then
-      pipe.slot[fill].state := SLOT_FILLING;
+  if fill then
+    s := o.miss.slot;
+    if o.slot[s].state = SLOT_REQUESTED then
+      pipe.slot[s].state := SLOT_FILLING;
     else
-      k := o.slot[fill].key;
-      pipe.slot[fill].state := SLOT_VALID;
-      pipe.slot[fill].data := k;
-      pipe.slot[fill].current := true;
-      pipe.slot[fill].holder := holder_for(o, k);
-      wake_block(pipe, o, k);
-      filled_key := true;
-      fill_key := k;
-    end;
-  end;
-
-  -- take probe response
-  if response then
-    pipe.miss.state := MISS_RESOLVED;
-    pipe.miss.hit := allocated(o.miss.key);
-  end;
-
-  -- allocate slot or unallocated entry for a resolved miss
-  if o.miss.state = MISS_RESOLVED then
-    k := o.miss.key;
-    if o.miss.hit then
-      held := EVICT_BYPASS & o.slot[victim].state = SLOT_VALID & lookup_ray != RAYS
-              & needs(lookup_ray, o.ray[lookup_ray].sample, o.slot[victim].key);
-      if evictable(o, victim) & !held then
-        pipe.slot[victim].state := SLOT_REQUESTED;
-        pipe.slot[victim].key := k;
-        undefine pipe.slot[victim].data;
-        undefine pipe.slot[victim].current;
-        pipe.slot[victim].holder := RAYS;
-        miss_freed := true;
-      end;
-    else
-      if !o.entry[free_victim].valid | o.entry[free_victim].holder = RAYS then
-        pipe.entry[free_victim].valid := true;
-        pipe.entry[free_victim].key := k;
-        pipe.entry[free_victim].current := true;
-        pipe.entry[free_victim].holder := holder_for(o, k);
-        wake_block(pipe, o, k);
-        freed_key := true;
-        free_key := k;
-        miss_freed := true;
-      end;
-    end;
-    if miss_freed then
+      k := o.slot[s].key;
+      pipe.slot[s].state := SLOT_VALID;
+      pipe.slot[s].data := k;
+      pipe.slot[s].current := true;
+      pipe.slot[s].reserved := true;
       pipe.miss.state := MISS_IDLE;
       undefine pipe.miss.key;
-      undefine pipe.miss.hit;
-      wake_miss(pipe, o);
+      undefine pipe.miss.slot;
+      filled := true;
+      complete := true;
+    end;
+  end;
+
+  -- take probe response, writing a missing key at once
+  if response then
+    k := o.miss.key;
+    if allocated(k) then
+      pipe.miss.state := MISS_VICTIM;
+    else
+      e := o.free_pointer;
+      pipe.entry[e].valid := true;
+      pipe.entry[e].key := k;
+      pipe.entry[e].current := true;
+      pipe.free_pointer := (e + 1) % FREE_ENTRIES;
+      pipe.miss.state := MISS_IDLE;
+      undefine pipe.miss.key;
+      complete := true;
+    end;
+  end;
+
+  -- take the victim unless the lookup of this cycle may pin it
+  if victim != SLOTS then
+    held := EVICT_BYPASS & o.slot[victim].state = SLOT_VALID & pick != RAYS
+            & needs(pick, o.ray[pick].sample, o.slot[victim].key);
+    if !held then
+      pipe.slot[victim].state := SLOT_REQUESTED;
+      pipe.slot[victim].key := o.miss.key;
+      undefine pipe.slot[victim].data;
+      undefine pipe.slot[victim].current;
+      pipe.slot[victim].reserved := false;
+      pipe.miss.state := MISS_FILL;
+      pipe.miss.slot := victim;
     end;
   end;
 
@@ -379,19 +317,13 @@ begin
         pipe.pin[x] := false;
       end;
     end;
-    for x: slot_t do
-      if o.slot[x].holder = r then pipe.slot[x].holder := RAYS; end;
-    end;
-    for e: entry_t do
-      if o.entry[e].holder = r then pipe.entry[e].holder := RAYS; end;
-    end;
     finish_sample(pipe, r);
     pipe.read_ray := RAYS;
   end;
 
-  -- look up the oldest ready ray
-  if lookup_ray != RAYS then
-    r := lookup_ray;
+  -- look up the picked ray
+  if pick != RAYS then
+    r := pick;
     all_present := true;
     missing := false;
     for x: key_t do
@@ -404,8 +336,10 @@ begin
       end;
     end;
 
-    if all_present then
-      -- pin every cached block of the sample
+    if complete & WAKE_BYPASS then
+      -- an entry written during the lookup makes its result stale
+      pipe.ray[r].state := RAY_READY;
+    elsif all_present then
       for x: key_t do
         if needs(r, o.ray[r].sample, x) then
           s := cached_slot(o, x);
@@ -413,9 +347,9 @@ begin
             assert o.slot[s].current "lookup hits a block of the last frame";
             pipe.pin[s] := true;
           else
-            for e: entry_t do
-              if o.entry[e].valid & o.entry[e].key = x then
-                assert o.entry[e].current "lookup hits an unallocated entry of the last frame";
+            for f: entry_t do
+              if o.entry[f].valid & o.entry[f].key = x then
+                assert o.entry[f].current "lookup hits an unallocated entry of the last frame";
               end;
             end;
           end;
@@ -423,49 +357,39 @@ begin
       end;
       pipe.ray[r].state := RAY_READ;
       pipe.read_ray := r;
-    else
-      k := first_missing;
-      pipe.ray[r].missed := true;
-      if cached_slot(o, k) != SLOTS | o.miss.state != MISS_IDLE & o.miss.key = k then
-        pipe.ray[r].state := RAY_WAIT_BLOCK;
-        pipe.ray[r].wait_key := k;
-      elsif o.miss.state = MISS_IDLE then
-        pipe.miss.state := MISS_PROBING;
-        pipe.miss.key := k;
-        pipe.ray[r].state := RAY_WAIT_BLOCK;
-        pipe.ray[r].wait_key := k;
-      else
-        pipe.ray[r].state := RAY_WAIT_MISS;
-      end;
 
-      -- replay at once when the awaited event lands in this cycle
-      if WAKE_BYPASS then
-        if pipe.ray[r].state = RAY_WAIT_BLOCK & (filled_key & fill_key = k | freed_key & free_key = k) then
-          pipe.ray[r].state := RAY_READY;
-          undefine pipe.ray[r].wait_key;
+      -- end the holding when the holder passes
+      if o.holder = r then
+        pipe.holder := RAYS;
+        for x: slot_t do
+          pipe.slot[x].reserved := filled & x = o.miss.slot;
         end;
-        if pipe.ray[r].state = RAY_WAIT_MISS & miss_freed then
-          pipe.ray[r].state := RAY_READY;
-        end;
+        release := RELEASE_WAKES;
+      end;
+    else
+      pipe.ray[r].state := RAY_WAIT;
+      if o.miss.state = MISS_IDLE & (o.holder = RAYS | o.holder = r | !HOLDER_ONLY) then
+        pipe.miss.state := MISS_PROBING;
+        pipe.miss.key := first_missing;
+        pipe.holder := r;
       end;
     end;
   end;
 
-  -- admit the next ray in age order
+  -- release every waiting ray, including one that starts to wait now
+  if complete | release then
+    if WAKE_BYPASS then
+      wake_waiting(pipe, pipe);
+    else
+      wake_waiting(pipe, o);
+    end;
+  end;
+
+  -- admit the next ray
   if arrival then
     pipe.ray[o.arrived].state := RAY_READY;
     pipe.ray[o.arrived].sample := 0;
     pipe.arrived := o.arrived + 1;
-  end;
-
-  -- move the reservation to the oldest ray that has waited
-  if RESERVE_MODE = 0 then
-    r := oldest_missed(pipe);
-    if r != o.owner then
-      for x: slot_t do pipe.slot[x].holder := RAYS; end;
-      for e: entry_t do pipe.entry[e].holder := RAYS; end;
-    end;
-    pipe.owner := r;
   end;
 end;
 end;
@@ -491,10 +415,11 @@ invariant "a pinned slot is valid"
 invariant "only the sample in the read stage pins"
   forall s: slot_t do !pipe.pin[s] | pipe.read_ray != RAYS end;
 
-invariant "a reserved slot is valid and held by a waiting ray"
+invariant "a reserved slot is valid and needed by the holder"
   forall s: slot_t do
-    pipe.slot[s].holder = RAYS
-    | pipe.slot[s].state = SLOT_VALID & pipe.ray[pipe.slot[s].holder].missed
+    !pipe.slot[s].reserved
+    | pipe.slot[s].state = SLOT_VALID & pipe.holder != RAYS
+      & needs(pipe.holder, pipe.ray[pipe.holder].sample, pipe.slot[s].key)
   end;
 
 invariant "a key is never both cached and known unallocated"
@@ -505,8 +430,19 @@ invariant "a key is never both cached and known unallocated"
 
 -- Order
 invariant "a probe is only outstanding for a key that the table lacks"
-  pipe.miss.state = MISS_IDLE
+  (pipe.miss.state != MISS_PROBING & pipe.miss.state != MISS_VICTIM)
   | cached_slot(pipe, pipe.miss.key) = SLOTS & !known_free(pipe, pipe.miss.key);
+
+invariant "the miss in flight is the holder's, and the holder waits for it"
+  pipe.miss.state = MISS_IDLE
+  | pipe.holder != RAYS & pipe.ray[pipe.holder].state = RAY_WAIT;
+
+-- Lost misses
+invariant "a waiting ray is woken by the miss in flight or by the holder"
+  forall r: ray_t do
+    pipe.ray[r].state != RAY_WAIT | pipe.miss.state != MISS_IDLE
+    | pipe.holder != RAYS & pipe.ray[pipe.holder].state != RAY_WAIT
+  end;
 
 -- Deadlock
 liveness "every ray completes"
