@@ -995,27 +995,22 @@ switches that turn a fix off, and each of these bad inputs fails.
 
 The models required these rules, all of which the RTL keeps:
 
-* Only one ray reserves the blocks filled for it. When every waiting ray
-  reserved, three rays held all four slots and the miss unit found no
-  victim.
-* A ray whose lookup meets a completion in the same cycle goes straight
-  back to ready. Without this the ray waited for an event that had
-  already happened.
+* While a ray holds, the miss unit takes only that ray's misses. When it
+  took the miss of any ray, fills for three rays reserved all four slots
+  and the miss unit found no victim.
+* The end of a holding releases every waiting ray, and the reservations
+  clear with it. Without the release a waiting ray lost its miss, and
+  kept reservations deadlocked the table.
 * The victim search skips a slot that the lookup of the same cycle pins.
 * Every pipeline empties its tag table at each frame start.
 * An insert waits for the write of an earlier insert to the same bucket.
 * Probe responses of one cluster keep the order of the probes.
 
-The tag-table model checks a different holder rule from the one built.
-In the model the holder is the oldest ray, in order of arrival, that has
-missed for its current sample, the miss unit takes the miss of any ray
-when it is idle, and only blocks filled for a key that the holder waits on
-are reserved. The RTL takes only the holder's misses while there is a
-holder and reserves every block filled during the holding (see
-`Tag table`_). The two rules agree when one ray misses at a time and
-differ when several rays wait, so the model's deadlock result does not
-cover the built rule. The argument for the built rule is given in the tag
-table section. It has not been model-checked.
+The tag-table model checks the built holder rule, with the miss unit busy
+until the fill is written and a lookup of one cycle. The bypass that sends
+a ray whose lookup meets a completion straight back to ready is kept in
+the RTL, but the model no longer needs it: under the built rule the
+holder's next lookup releases such a ray.
 
 The models check safety and deadlock, and that the last frame can end from
 every reachable state. They do not check fair-path liveness, so a livelock
