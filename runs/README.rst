@@ -233,6 +233,16 @@ exists (every mode and corner, extracted).
      - 11,369 edges, all with free tracks
      - 0
      - byte for byte the layout of top-91fa29b
+   * - signoff-rce_hash_eco-a1560c2
+     - a1560c2
+     - rce_hash (ECO)
+     - GDS, whole sign-off (PASS)
+     - +25.6
+     - 0
+     - +5.6
+     - incremental, 221 nets rerouted
+     - 0
+     - 4,039 um2 of cells, 0 added, 55 ties removed, 112 changed
 
 Records:
 
@@ -248,5 +258,7 @@ Records:
   without violations, its second whole sign-off run, the hash's spare
   cells and flat timing on the extracted top.
 - ``ci-45a7663.rst``: the first CI run that routes every level.
-- ``signoff.csv``: the main figures of the partitions' whole sign-off runs,
-  written by ``signoff run --record``.
+- ``hash-eco.rst``: the late change of the hash index, carried onto the
+  signed-off hash on its spare cells, and its whole sign-off run.
+- ``signoff.csv``: the main figures of the whole sign-off runs, written by
+  ``signoff run --record``.

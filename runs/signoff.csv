@@ -24,3 +24,17 @@ rce_hash,setup_slack_ns,0.022375
 rce_hash,synth_cells,17049
 rce_hash,timed_endpoints,22514
 rce_hash,wire_length_um,304491
+rce_hash_eco,cell_area_um2,4038.67
+rce_hash_eco,core_area_um2,22702.6
+rce_hash_eco,die_area_um2,22702.6
+rce_hash_eco,eco_cells_pct,0.216443
+rce_hash_eco,eco_nets_rerouted,221
+rce_hash_eco,excepted_endpoints,0
+rce_hash_eco,exceptions,4
+rce_hash_eco,hold_slack_ns,0.00557
+rce_hash_eco,period_ns,0.709
+rce_hash_eco,power_mw,65.3705
+rce_hash_eco,setup_slack_ns,0.025556
+rce_hash_eco,synth_cells,17088
+rce_hash_eco,timed_endpoints,22514
+rce_hash_eco,wire_length_um,307879
