@@ -74,11 +74,18 @@ def main():
         print(f"FAIL abstract pins: no signal pin shapes in {args.lef}")
         return 1
 
-    # Give each pin the obstructions that touch it, and those that touch
-    # these, since they are the partition's own wire of the pin's net
+    # Give each pin the obstructions within the edge band that touch it, and
+    # those that touch these, since they are the partition's own wire of the
+    # pin's net. The closed interior beyond the band joins no pin.
+    def in_band(box):
+        return (box[2] <= args.band or box[0] >= width - args.band
+                or box[3] <= args.band or box[1] >= height - args.band)
+
     buckets = defaultdict(list)
     for entry in obstructions:
         number, layer, box = entry
+        if not in_band(box):
+            continue
         for cell in range(int(box[1]), int(box[3]) + 1):
             buckets[(layer, cell)].append(entry)
     taken = {}
@@ -131,12 +138,50 @@ def main():
         if not cuts:
             print(f"FAIL abstract pins: no via cuts within {args.band} um of the edge in {args.gds}")
             return 1
+    # A cut on a pin's own metal joins that pin, so that the router keeps
+    # cut spacing to it and can still reach the pin; every other cut is an
+    # obstruction
+    pin_cuts = defaultdict(list)
+    obstruction_cuts = []
+    metal_buckets = defaultdict(list)
+    for name, shapes in pin_shapes.items():
+        for layer, box in shapes + additions.get(name, []):
+            for cell in range(int(box[1]), int(box[3]) + 1):
+                metal_buckets[(layer, cell)].append((name, box))
+    for layer, box in cuts:
+        level = int(layer[1:])
+        owner = None
+        for metal in (f"M{level}", f"M{level + 1}"):
+            for cell in range(int(box[1]), int(box[3]) + 1):
+                for name, pin_box in metal_buckets[(metal, cell)]:
+                    if touches(box, pin_box):
+                        owner = name
+        if owner:
+            pin_cuts[owner].append((layer, box))
+        else:
+            obstruction_cuts.append((layer, box))
     if cuts:
+        ports = {}
+        current = None
+        for index, line in enumerate(output):
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                current = words[1]
+            elif words == ["END"] and current and current not in ports:
+                ports[current] = index
+            elif words[:1] == ["END"] and len(words) == 2:
+                current = None
+        for name in sorted(pin_cuts, key=lambda pin: -ports[pin]):
+            lines = []
+            for layer, box in sorted(pin_cuts[name]):
+                lines.append(f"      LAYER {layer} ;")
+                lines.append("        RECT  " + " ".join(f"{value:g}" for value in box) + " ;")
+            output[ports[name]:ports[name]] = lines
         end = max(index for index, line in enumerate(output) if line.strip() == "END" and index > 0
                   and any(previous.strip() == "OBS" for previous in output[:index]))
         block = []
         for name in CUT_LAYERS:
-            boxes = [box for layer, box in cuts if layer == name]
+            boxes = [box for layer, box in obstruction_cuts if layer == name]
             if boxes:
                 block.append(f"    LAYER {name} ;")
                 block.extend("     RECT  " + " ".join(f"{value:g}" for value in box) + " ;" for box in boxes)
@@ -152,7 +197,8 @@ def main():
         cleaned.append(line)
     open(args.out or args.lef, "w").write("\n".join(cleaned))
     print(f"abstract pins: {len(taken)} obstruction shapes joined {len(additions)} of {len(pin_shapes)} pins, "
-          f"{len(cuts)} via cuts within {args.band:g} um of the edge added, in {args.out or args.lef}")
+          f"{len(cuts)} via cuts within {args.band:g} um of the edge added ({sum(len(v) for v in pin_cuts.values())} to pins), "
+          f"in {args.out or args.lef}")
     return 0
 
 
