@@ -182,11 +182,65 @@ switch $::env(DESIGN_NAME) {
     add_region $block insert [list [expr {$east_edge + $gap}] [expr {$channel_y - 15.0}] $core_x1 [expr {$channel_y + 15.0}]] \
       {insert_* u_insert_pin.*}
 
-    # A clock gate that synthesis left at the top joins the region of most
-    # of the registers that it clocks
+    # Each register of the configuration copy moves to the north-strip
+    # region of most of its loads. Its fields feed the ray generator, the
+    # fetch unit, the writer and the cluster links, and from one region the
+    # ray generator's fields missed setup by the wire across the fetch
+    # region. Loads behind an inverter or buffer at the top count too.
+    set north_regions {raygen fetch writer link_west link_east}
+    set copies 0
+    foreach inst [$block getInsts] {
+      if {![string match {u_control.config_copy*} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set votes [dict create]
+      foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+          continue
+        }
+        set nets [list [$pin getNet]]
+        for {set depth 0} {$depth < 2 && [llength $nets]} {incr depth} {
+          set next {}
+          foreach net $nets {
+            foreach load [$net getITerms] {
+              set load_inst [$load getInst]
+              if {$load_inst eq $inst || ![$load isInputSignal]} {
+                continue
+              }
+              set group [$load_inst getGroup]
+              if {$group ne "NULL" && [$group getName] in $north_regions} {
+                dict incr votes [$group getName]
+              } elseif {$group eq "NULL" && [llength [$load_inst getITerms]] <= 4} {
+                foreach output [$load_inst getITerms] {
+                  if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                  }
+                }
+              }
+            }
+          }
+          set nets $next
+        }
+      }
+      if {![dict size $votes]} {
+        continue
+      }
+      lassign [lsort -stride 2 -index 1 -integer -decreasing $votes] region
+      if {$region ne [[$inst getGroup] getName]} {
+        [$inst getGroup] removeInst $inst
+        [$block findGroup $region] addInst $inst
+        incr copies
+      }
+    }
+    puts "macros: $copies configuration copy registers join the region of their loads"
+
+    # A clock gate that synthesis left at the top joins the region of more
+    # than half of the registers that it clocks. A gate that its name put in
+    # a unit's region moves to the region that holds most of them, so that
+    # its branch starts beside them.
     set gates 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
       }
       set votes [dict create]
@@ -209,12 +263,16 @@ switch $::env(DESIGN_NAME) {
         continue
       }
       lassign [lsort -stride 2 -index 1 -integer -decreasing $votes] group count
-      if {2 * $count > $loads} {
+      set current [$inst getGroup]
+      if {($current eq "NULL" && 2 * $count > $loads) || ($current ne "NULL" && [$current getName] ne $group)} {
+        if {$current ne "NULL"} {
+          $current removeInst $inst
+        }
         [$block findGroup $group] addInst $inst
         incr gates
       }
     }
-    puts "macros: $gates clock gates join the region of their registers"
+    puts "macros: $gates clock gates move to the region of their registers"
 
     # Synthesis leaves the output inverters of the units' flops and the
     # glue between units at the top, outside every region. Left free, such

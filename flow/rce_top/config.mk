@@ -44,12 +44,20 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/rce_top/join_regions.tcl
 # Partition layouts for the GDS merge
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/$(p)/results/asap7/$(p)/base/6_final.gds)
 
+# Clock tree: leaves aim under the 60 ps clock slew limit at TT with the
+# slow corner's edges
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -max_slew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
 # Routing: no repair at global route. Its wire estimates clocked the
 # writer's gated queues about 100 ps late and added 7,000 to 13,000 hold
 # buffers, which overflowed the north strip; routed and extracted, the
 # same layout missed hold by 0.9 ps without them. Setup, hold and limits
 # are repaired on the routed layout instead, on extracted wires.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/rce_top/post_route.tcl
 export ROUTE_REPAIR_ROUNDS = 3
 export ROUTE_REPAIR_HOLD_MARGIN = 5
+
+# The last setup and slew misses that sign-off's extraction finds beyond
+# the repair's are mended by threshold swaps, which keep the routed wires
+# (flow/rce_top/last_violations.tcl)
