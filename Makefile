@@ -26,7 +26,6 @@ include tools/handoff.mk
 -include tools/sim.mk
 -include tools/flat.mk
 -include tools/checks.mk
-include eco/patch.mk
 include tools/eco_equiv.mk
 
 .PHONY: check-floorplan
