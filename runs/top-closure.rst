@@ -1,0 +1,147 @@
+Top closure, first round
+========================
+
+The top's whole sign-off run ``top-91fa29b`` ended with six classes of
+misses: setup at SS on the configuration copy, slew on nine pins, port
+registers outside the skew window and clock slew at TT, end-of-line
+keep-out violations at the partitions' edges, four via spacing markers,
+and a crossing of scheme "other" from the core reset pin. This round took
+each at its cause. Layouts were judged with sign-off's own groups
+(``--only``) before the whole run of commit ``4fac576``.
+
+Configuration copy (setup)
+--------------------------
+
+Sign-off's worst path of ``top-91fa29b``:
+
+.. code-block:: text
+
+   u_control.config_copy[262]/CLK   551.7   (through u_copy_gate in the south strip, 5 buffers north)
+   u_raygen.s5_rb[245]/D           1192.1   data arrival
+   capture clock                    482     slack -48.4 ps (5% OCV)
+
+The copy's registers stood in the fetch region of the north strip, by
+their name, while their clock gate stood in the south strip by its unit's
+name, so the gated branch crossed the die and clocked the copy about 80 ps
+after the ray generator that it feeds. From the fetch region the ray
+generator's fields then crossed to their loads through two repair buffers
+(93 ps). Moving only the gate north, in an earlier trial, cost 106 ps on
+its enable.
+
+Fixes in ``flow/macros.tcl``: each register of the copy joins the
+north-strip region of most of its loads (269 moved, most into the ray
+generator's region), and every clock gate joins the region of most of the
+registers that it clocks (12 moved, the copy's gate among them). After the
+tree, setup repair ended at +9.5 ps on the same netlist where it had ended
+at -50.8 ps.
+
+Clock tree
+----------
+
+The tree builder now aims its leaves at 50 ps at SS, with at most 24
+sinks within 40 um, and the gates and the copy stand beside their
+registers. ``scripts/clock_report.tcl`` gives the arrival of every group
+on the routed, extracted layout at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed layout, SS
+     - ``top-91fa29b``
+     - gates and copy moved, aim 50 ps
+     - same, clusters of 24 (commit ``4fac576``)
+   * - mean register arrival (ps)
+     - 570.5
+     - 491.5
+     - 521.9
+   * - spread over all sinks (ps)
+     - 160.8
+     - 131.0
+     - 110.2
+   * - spread of the 1,199 port registers (ps)
+     - 64.7
+     - 68.9
+     - 66.2
+   * - partitions' registers, pin plus view latency (ps)
+     - 489 to 572
+     - 421 to 503
+     - 464 to 534
+   * - worst register clock slew (ps)
+     - 70.1
+     - 78.4
+     - 77.3
+   * - hold buffers
+     - 4,426
+     - 3,847
+     - 4,905
+
+The first of these layouts, judged by sign-off: setup and slew limits
+passed, 12 of 1,206 port registers lay over the window at SS (worst
+``insert_spare_data[60]``, 39.0 ps early, the insert queue in the east
+margin), TT and FF passed, and clock slew at TT reached 68.6 ps on 107
+pins in the writer's gated queues.
+
+Two attempts at the tree did not stand:
+
+- A trunk of our own from the pin along the south strip, up both channels
+  beside the hash and along the north strip, with nine taps, a driver
+  for each partition's clock pin and a loop that delays early taps and
+  raises late clock gates. Its first loop raised gates up the trunk and
+  padded every tap in turn, and the layout ended with arrivals from 589 to
+  1,517 ps. Its trunk alone reached cluster 1's pin at about 290 ps, so
+  with the partitions' own latency of about 250 ps it could not have
+  clocked the top's registers much before 540 ps either.
+- A strong buffer behind every clock gate, for the slew of the small
+  gated branches (ICGx1 is the only gate the flow may use): the tree then
+  clocked the partitions up to 80 ps apart, and setup after the routed
+  repair ended at -79.3 ps.
+
+Last violations after routing
+-----------------------------
+
+The routed repair ends at +11.8 ps in its own extraction, where sign-off
+reads -6.4 ps on the same layout. ``flow/rce_top/last_violations.tcl``
+now swaps cells on paths under 25 ps, and drivers of nets over 280 ps of
+slew, to SLVT, which keeps the routed wires, and takes back any swap that
+leaves under 10 ps of hold (133 kept, 27 taken back). The one path that
+remains is sign-off's worst:
+
+.. code-block:: text
+
+   control_fabric_seen_n/CLK        524.5   (launch, through a chain of single buffers)
+   hold17819, hold17820, hold20817   92.1   (on the wire shared with a short path)
+   u_control.status_values[302]/CLK  452.8   (capture, through u_snapshot_gate)
+   slack -6.3 ps, 8 endpoints
+
+The hold buffers serve a short path from ``u_control.steps[214]`` into the
+same register, so no swap on the shared wire can stay, and the launch
+branch was padded by the tree to match the partitions.
+
+Partition edges
+---------------
+
+Each of the 1,606 end-of-line markers lay in front of a top wire that
+ended on a partition's edge pin, against the partition's own wire that
+continues the pin inward, which the abstract listed as an obstruction of
+another net. The four via markers were top pin-access vias beside the
+partition's own cuts, which the abstract did not carry. The abstracts now
+make that wire part of its pin and carry the partition's cuts within 1 um
+of the edge, those on a pin's own metal in the pin
+(``scripts/abstract_pins.py``). A first form that also joined the closed
+interior to pins left 643 pins without access (DRT-0073). Sign-off's
+routing check on the routed top of this form passed, with the router at
+0 violations.
+
+Reset test mux
+--------------
+
+The synchronizers' test-mode mux is now ``rce_test_mux``, an INVx1 and an
+AO22x1 that synthesis keeps, so the reset pin no longer reaches
+``insert_ready`` in function mode and the crossing of scheme "other" is
+gone (``signoff/rce_top.toml``).
+
+Whole run
+---------
+
+The whole sign-off run of commit ``4fac576`` is recorded in
+``runs/README.rst`` and ``runs/signoff.csv``.
