@@ -9,7 +9,7 @@ all: place-hash place-cluster place-top
 # The late ECO on the hash: the targets that build it and its views, where
 # they are written, and the sign-off configurations of the ECO'd hash and
 # of the top on its views
-ECO_TARGETS ?= eco-hash views-hash-eco
+ECO_TARGETS ?= eco-hash views-hash-eco gds-top-eco
 ECO_RESULTS ?= build/rce_hash_eco/results
 ECO_VIEWS ?= build/views/rce_hash_eco
 ECO_HASH_CONFIG ?= rce_hash_eco

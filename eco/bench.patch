@@ -1,15 +1,14 @@
 --- a/designs/rce_top.json
 +++ b/designs/rce_top.json
-@@ -92,7 +92,8 @@
-       "+test=reset_both +case=plane +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-       "+test=reset_sweep +case=reset_tile +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-       "+test=cases +case=corner_pressure,unallocated_insert +dram=70,40,200,40 +seed=11",
--      "+test=fill_sweep +case=lookup_race +seed=12"
-+      "+test=fill_sweep +case=lookup_race +seed=12",
-+      "+test=cases +case=z_column +seed=13"
-     ]
-   },
-   "spec": "doc/plan.rst",
+@@ -84,7 +84,7 @@
+     "plusargs": [
+       "+test=workload +case=workload +seed=1",
+       "+test=cases +case=plane,oblique_thin_wall,smallest_positive,result_order,norm_sweep +seed=2",
+-      "+test=cases +case=entry_surface,block_faces,corner_partial +seed=3",
++      "+test=cases +case=entry_surface,block_faces,corner_partial,z_column +seed=3",
+       "+test=cases +case=frames,hash_buckets,x_corridor +seed=4 +reinsert=1",
+       "+test=cases +case=random_scene,volume_edge,wide_angle +seed=5 +reinsert=1",
+       "+test=axi +case=plane +seed=6",
 --- a/tb/rce_hash_tb.sv
 +++ b/tb/rce_hash_tb.sv
 @@ -169,9 +169,18 @@
