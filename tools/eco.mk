@@ -88,7 +88,7 @@ $(ECO_VIEWS)/rce_hash.lef: $(ECO_RESULTS)/6_final.odb flow/abstract.tcl constrai
 	    FLOW_HOME=$(FLOW_HOME) $(LAYOUT) -exit -no_init flow/abstract.tcl > $(ECO_WORK)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(ECO_WORK)/abstract_$$corner.log; exit 1; }; \
 	done
-	$(if $(wildcard scripts/abstract_pins.py),python3 scripts/abstract_pins.py $(ECO_WORK)/abstract/rce_hash.lef)
+	python3 scripts/abstract_pins.py $(ECO_WORK)/abstract/rce_hash.lef --gds $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(ECO_VIEWS)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/
 	cp $(ECO_WORK)/synth.v $(ECO_VIEWS)/synth.v
@@ -98,3 +98,9 @@ $(ECO_VIEWS)/rce_hash.lef: $(ECO_RESULTS)/6_final.odb flow/abstract.tcl constrai
 
 views-hash-eco: eco-hash $(ECO_VIEWS)/rce_hash.lef
 	@ls -l $(ECO_VIEWS)
+
+# Top on the ECO'd hash: its generated sign-off configuration and its GDS
+# merged with the ECO'd hash layout
+ifeq ($(filter eco/top.mk,$(MAKEFILE_LIST)),)
+include eco/top.mk
+endif
