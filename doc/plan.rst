@@ -849,6 +849,22 @@ of every level. ``fabric_clk`` drives the south strip alone. Both clocks
 run at 10 ns in scan shift. In scan shift both reset pins are held
 released.
 
+Every clock gate at the top stands in the region of most of the registers
+that it clocks, so that its branch starts beside them, and each register
+of the configuration copy stands in the north-strip region of most of its
+loads. The tree builder aims its leaves at 50 ps of clock slew at SS,
+with at most 24 sinks within 40 um a leaf, for the 60 ps limit at TT.
+``scripts/clock_report.tcl`` gives the arrival of every region, of each
+partition's clock pin and of the registers inside it (the pin plus the
+latency of its timing view), and the spread of the port registers, which
+the port budgets need within 35.5 ps of the mean (5% of the period).
+
+A partition's abstract keeps the real shapes within 1 um of its edge. The
+partition's own wire that continues an edge pin is part of the pin, and
+its via cuts within 1 um of the edge are in the abstract too (those on a
+pin's metal in the pin), so that the top's router keeps end-of-line and
+cut spacing to them (``scripts/abstract_pins.py``).
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
