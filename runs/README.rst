@@ -243,6 +243,16 @@ exists (every mode and corner, extracted).
      - incremental, 221 nets rerouted
      - 0
      - 4,039 um2 of cells, 0 added, 55 ties removed, 112 changed
+   * - top-4fac576
+     - 4fac576
+     - rce_top
+     - GDS, whole sign-off (FAIL, open items)
+     - -6.3
+     - -34.4
+     - +2.9
+     - router 0 violations
+     - 0 (router, sign-off routing and DRC)
+     - 10,643 um2 of cells without partitions
 
 Records:
 
@@ -258,6 +268,10 @@ Records:
   without violations, its second whole sign-off run, the hash's spare
   cells and flat timing on the extracted top.
 - ``ci-45a7663.rst``: the first CI run that routes every level.
+- ``top-closure.rst``: the top's first closure round: the configuration
+  copy and clock gates beside their loads and registers, the tree, the
+  last violations, the partitions' edges in the abstracts, the reset test
+  mux, and the whole run top-4fac576.
 - ``hash-eco.rst``: the late change of the hash index, carried onto the
   signed-off hash on its spare cells, and its whole sign-off run.
 - ``signoff.csv``: the main figures of the whole sign-off runs, written by

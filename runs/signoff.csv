@@ -38,3 +38,17 @@ rce_hash_eco,setup_slack_ns,0.025556
 rce_hash_eco,synth_cells,17088
 rce_hash_eco,timed_endpoints,22514
 rce_hash_eco,wire_length_um,307879
+rce_top,bench_steps_per_kcycle,786
+rce_top,cell_area_um2,10643.4
+rce_top,core_area_um2,251476
+rce_top,die_area_um2,251476
+rce_top,excepted_endpoints,4222
+rce_top,exceptions,15
+rce_top,hold_slack_ns,0.002903
+rce_top,max_delays_ns,8.449
+rce_top,period_ns,0.709
+rce_top,power_mw,32.308
+rce_top,setup_slack_ns,-0.006257
+rce_top,synth_cells,47349
+rce_top,timed_endpoints,65214
+rce_top,wire_length_um,1.51357e+06

@@ -143,5 +143,71 @@ gone (``signoff/rce_top.toml``).
 Whole run
 ---------
 
-The whole sign-off run of commit ``4fac576`` is recorded in
-``runs/README.rst`` and ``runs/signoff.csv``.
+The whole sign-off run of commit ``4fac576`` (``top-4fac576``, recorded
+with ``--record``) ends SIGNOFF FAIL with 25 checks passed:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.006257 ns, control_fabric_seen_n to u_control.status_values[302]; 8 of 31977 endpoints miss
+   OPEN  electrical   slew/func/SS: 4 pins over; worst load_slew1744/A 0.3383 ns (at most 0.32)
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.045629 ns (at most 0.03545), u_keyframe.stage1_data[192]; 317 of 1206 over
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       rce_cluster, rce_hash: no run of its own has judged this GDS
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``top-91fa29b``
+     - ``top-4fac576``
+   * - setup, func SS
+     - -45.7 ps, 66 endpoints, TNS -225.8 ps
+     - -6.3 ps, 8 endpoints, TNS -34.4 ps
+   * - hold (worst mode and corner)
+     - +4.7 ps
+     - +2.9 ps
+   * - slew limit, SS
+     - 9 pins, worst 0.434 ns
+     - 4 pins, worst 0.338 ns
+   * - clock slew, TT
+     - 60.99 ps on 46 pins
+     - met
+   * - port registers over 35.5 ps, SS / TT / FF
+     - 123 / 3 / 3, worst 50.8 ps
+     - 317 / 96 / 2, worst 45.6 ps
+   * - sign-off routing check
+     - 1,606 end-of-line keep-out violations
+     - 0
+   * - DRC markers beyond a stock block's
+     - 4 (V4, V5 spacing)
+     - 0
+   * - crossing of scheme "other"
+     - listed
+     - gone, crossings pass
+   * - flat timing, register to register, func SS
+     - -46.1 ps
+     - -6.3 ps (the same top path as sign-off's)
+   * - flat timing between levels, worst setup / hold
+     - +2.8 / +10.7 ps
+     - +31.3 / +16.7 ps
+
+The port registers spread less than before in the routed repair's view
+(66.2 against 64.7 ps), but sign-off's measure of the keyframe input stage,
+at the west end of the south strip, reads 45.6 ps early, so more of them
+fall outside the window than in ``top-91fa29b``. A pass that delays the
+early port registers with a buffer each was tried on the tree's own
+estimates: its buffers moved unrelated branches by up to 37 ps, and it was
+not kept.
+
+The levels check failed because the partitions' views were copied again
+from layouts that make rebuilt byte for byte, except for the GDS headers,
+after the partitions' whole runs; it therefore took the top's power
+(32.3 mW) and drop (0.54%) without the partitions'. Those runs are being
+repeated on the present views. Flat timing (``make flat`` on this run and
+the partitions' runs of the same layouts) meets on every path between
+levels at SS and FF in both modes; its one miss is the top's own path
+above.
+
+Not run in this round: the top on the ECO'd hash views as a whole run,
+and CI from a clean checkout of this commit.

@@ -17,45 +17,51 @@ the lower clusters running over the upper ones on M7, and the top's logic
 in the north and south strips. The routed partitions are in
 `doc/images/rce_hash_routed.png` and `doc/images/rce_cluster_routed.png`.
 
-**Status: not signed off as a whole.** The RTL is frozen at `0543a77`
-(see `doc/plan.rst`). Both partitions are routed and pass a whole sign-off
-run (SIGNOFF PASS); the hash carries spare cells for the late ECO. The top
-routes to GDS on their views with no router violation, and its whole
-sign-off run (`top-91fa29b`) ends SIGNOFF FAIL: setup misses by 45.7 ps on
-one path group at SS, nine pins break the slew limit, 123 port registers
-lie outside the skew window at SS, the router left end-of-line keep-out
-violations at the partitions' edges and the deck finds four via spacing
-markers. Hold, crossings, structure, equivalence, power, IR and LVS pass.
-Flat timing meets on
-every path between the top and a partition. Open items stand in
-`signoff/pending`.
+**Status: not signed off as a whole.** The RTL froze at `0543a77` and
+changed since for reasons named in its commits (a new AR address in the
+drain, found by a bench check, and the reset synchronizers' test mux).
+Both partitions are routed and passed their whole sign-off runs
+(SIGNOFF PASS), and the hash after the late ECO passes its own
+(`signoff-rce_hash_eco-a1560c2`, 0.59% of cells new or changed). The
+top's whole sign-off run of commit `4fac576` (`top-4fac576`) ends SIGNOFF
+FAIL: setup misses by 6.3 ps on 8 endpoints at SS, four pins break the
+slew limit at SS, 317 port registers lie outside the skew window at SS
+(96 at TT, 2 at FF), and the levels check finds no run of the partitions
+on their rebuilt GDS files. Routing, DRC, LVS, crossings, equivalence,
+hold, clock slew, IR and every functional group pass. The top on the
+ECO'd hash is configured (`signoff/rce_top_eco.toml`) but not yet run
+whole. Open items stand in `signoff/pending`, and `runs/top-closure.rst`
+gives their causes.
 
 ## Targets
 
 Each figure names its run: `signoff-rce_hash` and `signoff-rce_cluster`
-are the partitions' whole sign-off runs, `ci-45a7663` is the CI run of
-commit `45a7663` (which routes every level), `top-91fa29b` is the top's whole run, and the other runs are recorded in `runs/`. Sign-off
-timing is with extracted parasitics, 5% OCV and the uncertainty, in both
-modes at SS, TT and FF. Figures that rest on the typical-only SRAM views
-(timing through an SRAM, power, IR drop) are estimates.
+are the partitions' whole sign-off runs, `signoff-rce_hash_eco-a1560c2` the
+ECO'd hash's, `top-4fac576` the top's whole run of commit `4fac576`, and
+the other runs are recorded in `runs/`. Sign-off timing is with extracted
+parasitics, 5% OCV and the uncertainty, in both modes at SS, TT and FF.
+Figures that rest on the typical-only SRAM views (timing through an SRAM,
+power, IR drop) are estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | core clock 709 ps, hash (sign-off, all modes and corners) | slack >= 0 | setup +29.6 ps, hold +6.8 ps (`signoff-rce_hash`, commit `1c45074`, with spare cells) | met |
 | core clock 709 ps, cluster (sign-off) | slack >= 0 | setup +11.2 ps, hold +1.6 ps (`signoff-rce_cluster`, commit `2014965`) | met |
-| core clock 709 ps, top (sign-off on the partitions' views) | slack >= 0 | setup -45.7 ps at SS in func (configuration copy to the ray generator, 66 endpoints), hold +4.7 ps, shift met (`top-91fa29b`) | open |
-| flat timing across the hierarchy, SS and FF, both modes | slack >= 0 | every path between the top and a partition meets (setup +2.8 ps, hold +10.7 ps worst); the top's own -46.1 ps path at SS (`make flat` on `top-91fa29b`, `runs/top-routing.rst`) | open |
-| router violations | none | hash 0, cluster 0, top 0 from the router, 1,606 end-of-line keep-out violations at the partitions' edges in sign-off's rule check (`top-91fa29b`) | top open |
-| port registers near the clock's mean arrival, clock slew (top) | 35.5 ps, 60 ps at TT | 123 of 1,206 port registers over at SS (worst 50.8 ps), slew 60.99 ps on 46 pins (`top-91fa29b`) | open |
-| slew limit (top) | 0.32 ns | 9 pins over at SS, worst 0.434 ns (`top-91fa29b`) | open |
+| core clock 709 ps, hash after the ECO (sign-off) | slack >= 0 | setup +25.6 ps, hold +5.6 ps, 0.59% of cells new or changed (`signoff-rce_hash_eco-a1560c2`) | met |
+| core clock 709 ps, top (sign-off on the partitions' views) | slack >= 0 | setup -6.3 ps at SS in func (8 endpoints, control_fabric_seen_n to the status snapshot), hold +2.9 ps, shift met (`top-4fac576`) | open |
+| flat timing across the hierarchy, SS and FF, both modes | slack >= 0 | register to register -6.3 ps at SS (the top's own path above), hold +1.6 ps at FF; every path between the top and a partition meets (setup +31.3 ps, hold +16.7 ps worst) (`make flat` on `top-4fac576`) | open |
+| router and sign-off routing violations | none | hash 0, cluster 0, top 0 from the router and 0 in sign-off's routing check and DRC (`top-4fac576`) | met |
+| port registers near the clock's mean arrival (top) | 35.5 ps | 317 of 1,206 over at SS (worst 45.6 ps, the keyframe input stage), 96 at TT, 2 at FF (`top-4fac576`) | open |
+| clock slew at TT (top) | 60 ps | met on every clock pin (`top-4fac576`) | met |
+| slew limit (top) | 0.32 ns | 4 pins over at SS, worst 0.338 ns (`top-4fac576`) | open |
 | static IR drop, partitions | 0.75% | hash 0.31%, cluster 0.63% (sign-off runs) | met (estimates) |
-| static IR drop, top | 2.25% | VDD 0.93%, VSS 1.17% (`top-91fa29b`, each partition with its own workload power) | met (estimate) |
+| static IR drop, top | 2.25% | VDD 0.93%, VSS 1.17% (`top-91fa29b`, each partition with its own workload power); `top-4fac576` read 0.54% on the top's own power alone, since its levels check found no partition run on the rebuilt GDS | met (estimate) |
 | cells | about 330,000 | 293,937 synthesized (4 x 57,432 + 17,049 + 47,160) | PIPES = 2 |
 | SRAMs | 64 | 64 | met |
 | starting utilization, clusters and hash | 62%, 63% | 63.2% and 63.0% at the floorplan | met |
 | outline aspect of the top | 1.4 to 1.6 | 594.0 x 423.36 um, 1.403 | met |
 | channels between partitions | at most 12 um | 11.88 to 11.99 um | met |
-| SLVT share | at most 32% of cells | 10.25% of 389,646 cells on the routed netlists (`make slvt`) | met |
+| SLVT share | at most 32% of cells | 10.40% of 390,954 cells on the routed netlists (`make slvt`, commit `4fac576`) | met |
 | probe round trip | at most 7 cycles | 7 (hash 5 port to port, bench test=latency) | met in simulation |
 | sustained march rate | at least 600 steps per 1,000 cycles | 786 (bench workload, `ci-45a7663`) | met in simulation |
 | keyframe pass-through | exactly 2 cycles | 2 (bench, every run) | met in simulation |
