@@ -342,10 +342,11 @@ Keep-outs
   edge, so the top reaches a partition only through its edge pins and
   crosses it on M7.
 
-The routed top still has end-of-line keep-out markers at the partitions'
-edges, 540 on M4 and 1,066 on M5, where top wires end beside a partition's
-abstract (run ``top-91fa29b``). They stand as an open item in
-``signoff/pending``.
+The partitions' own wire that continues an edge pin is part of the pin in
+their abstracts, and their via cuts within 1 um of the edge are in the
+abstracts too, so that the top's router keeps end-of-line and cut spacing
+to them. With these abstracts sign-off's routing check and DRC of the
+routed top find no violation (run ``top-4fac576``).
 
 Estimates
 ---------
@@ -382,18 +383,18 @@ Timing results
      - SIGNOFF PASS
      - +11.2 / +1.6
    * - ``rce_top``
-     - ``top-91fa29b``, ``91fa29b``
+     - ``top-4fac576``, ``4fac576``
      - SIGNOFF FAIL, open items in ``signoff/pending``
-     - -45.7 / +4.7
+     - -6.3 / +2.9
 
 Flat timing judges register-to-register paths across every level with
 each level's routed netlist and extracted parasitics, in both modes at SS
 and FF (``make flat``). Before the ECO it was run on the three sign-off
-runs above and is recorded in ``runs/top-routing.rst``. Every path between
-the top and a partition met (setup +2.8 ps at SS, hold +10.7 ps at FF).
-The one miss was the top's own configuration copy to the ray generator,
--46.1 ps at SS in the functional mode, which the top's sign-off run shows
-as well. Flat timing after the ECO, on the ECO'd hash, is recorded in
+runs above and is recorded in ``runs/top-closure.rst``. Every path
+between the top and a partition met (setup +31.3 ps at SS, hold +16.7 ps
+at FF). The one miss is the top's own path from ``control_fabric_seen_n``
+to the status snapshot, -6.3 ps at SS in the functional mode, which the
+top's sign-off run shows as well. Flat timing after the ECO, on the ECO'd hash, is recorded in
 ``runs/hash-eco.rst``.
 
 ``make signoff`` rebuilds every level and the ECO from a clean checkout,
