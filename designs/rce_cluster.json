@@ -34,6 +34,8 @@
   "bench": {
     "top": "rce_top_tb",
     "files": [
+      "tb/models/AO22x1_ASAP7_75t_R.v",
+      "tb/models/INVx1_ASAP7_75t_R.v",
       "rtl/rce_pkg.sv",
       "rtl/rce_arbiter.sv",
       "rtl/rce_control.sv",
@@ -54,6 +56,7 @@
       "rtl/rce_raygen.sv",
       "rtl/rce_reset_ctrl.sv",
       "rtl/rce_reset_sync.sv",
+      "rtl/rce_test_mux.sv",
       "rtl/rce_sync.sv",
       "rtl/rce_toggle_sync.sv",
       "rtl/rce_top.sv",
