@@ -272,6 +272,8 @@ Records:
   copy and clock gates beside their loads and registers, the tree, the
   last violations, the partitions' edges in the abstracts, the reset test
   mux, and the whole run top-4fac576.
+- ``ci-047a64a.rst``: a CI run from a clean checkout that found the
+  cluster bench's missing test-mux models, and the rest of CI on the fix.
 - ``hash-eco.rst``: the late change of the hash index, carried onto the
   signed-off hash on its spare cells, and its whole sign-off run.
 - ``signoff.csv``: the main figures of the whole sign-off runs, written by
