@@ -203,8 +203,9 @@ not kept.
 The levels check failed because the partitions' views were copied again
 from layouts that make rebuilt byte for byte, except for the GDS headers,
 after the partitions' whole runs; it therefore took the top's power
-(32.3 mW) and drop (0.54%) without the partitions'. Those runs are being
-repeated on the present views. Flat timing (``make flat`` on this run and
+(32.3 mW) and drop (0.54%) without the partitions'. Both partitions'
+whole runs were repeated on the present views at commit ``047a64a`` and
+pass (hash setup +29.6 ps, hold +6.8 ps; cluster +11.2 ps, +1.6 ps). Flat timing (``make flat`` on this run and
 the partitions' runs of the same layouts) meets on every path between
 levels at SS and FF in both modes; its one miss is the top's own path
 above.

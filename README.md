@@ -27,7 +27,9 @@ top's whole sign-off run of commit `4fac576` (`top-4fac576`) ends SIGNOFF
 FAIL: setup misses by 6.3 ps on 8 endpoints at SS, four pins break the
 slew limit at SS, 317 port registers lie outside the skew window at SS
 (96 at TT, 2 at FF), and the levels check finds no run of the partitions
-on their rebuilt GDS files. Routing, DRC, LVS, crossings, equivalence,
+on their rebuilt GDS files. Both partitions' whole runs were then repeated
+on those files and pass again (`signoff-rce_hash` and `signoff-rce_cluster`
+of commit `047a64a`), so the top's next whole run judges them. Routing, DRC, LVS, crossings, equivalence,
 hold, clock slew, IR and every functional group pass. The top on the
 ECO'd hash is configured (`signoff/rce_top_eco.toml`) but not yet run
 whole. Open items stand in `signoff/pending`, and `runs/top-closure.rst`
@@ -45,8 +47,8 @@ power, IR drop) are estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock 709 ps, hash (sign-off, all modes and corners) | slack >= 0 | setup +29.6 ps, hold +6.8 ps (`signoff-rce_hash`, commit `1c45074`, with spare cells) | met |
-| core clock 709 ps, cluster (sign-off) | slack >= 0 | setup +11.2 ps, hold +1.6 ps (`signoff-rce_cluster`, commit `2014965`) | met |
+| core clock 709 ps, hash (sign-off, all modes and corners) | slack >= 0 | setup +29.6 ps, hold +6.8 ps (`signoff-rce_hash`, commit `1c45074`, with spare cells; the same again at `047a64a`) | met |
+| core clock 709 ps, cluster (sign-off) | slack >= 0 | setup +11.2 ps, hold +1.6 ps (`signoff-rce_cluster`, commit `2014965`; the same again at `047a64a`) | met |
 | core clock 709 ps, hash after the ECO (sign-off) | slack >= 0 | setup +25.6 ps, hold +5.6 ps, 0.59% of cells new or changed (`signoff-rce_hash_eco-a1560c2`) | met |
 | core clock 709 ps, top (sign-off on the partitions' views) | slack >= 0 | setup -6.3 ps at SS in func (8 endpoints, control_fabric_seen_n to the status snapshot), hold +2.9 ps, shift met (`top-4fac576`) | open |
 | flat timing across the hierarchy, SS and FF, both modes | slack >= 0 | register to register -6.3 ps at SS (the top's own path above), hold +1.6 ps at FF; every path between the top and a partition meets (setup +31.3 ps, hold +16.7 ps worst) (`make flat` on `top-4fac576`) | open |
