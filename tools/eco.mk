@@ -80,7 +80,7 @@ eco-hash-check: $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/synth.v
 eco-hash: eco-hash-check
 
 # Views of the ECO'd hash, one corner a session, as the frozen hash's
-$(ECO_VIEWS)/rce_hash.lef: $(ECO_RESULTS)/6_final.odb flow/abstract.tcl constraints/rce_hash.func.sdc
+$(ECO_VIEWS)/rce_hash.lef: $(ECO_RESULTS)/6_final.odb flow/abstract.tcl scripts/abstract_pins.py constraints/rce_hash.func.sdc
 	rm -rf $(ECO_WORK)/abstract
 	for corner in slow typical fast; do \
 	  DATABASE=$(ECO_RESULTS)/6_final.odb SPEF_FILE=$(ECO_RESULTS)/6_final.spef \
