@@ -45,8 +45,13 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/rce_top/join_regions.tcl
 export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/$(p)/results/asap7/$(p)/base/6_final.gds)
 
 # Clock tree: leaves aim under the 60 ps clock slew limit at TT with the
-# slow corner's edges
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -max_slew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+# slow corner's edges. A skew limit of 45 ps has the tree builder balance
+# the partitions' clock pins, their views' latency counted, against the
+# top's registers: at the tree, the partitions' insides then lie within
+# 17 ps of each other (77 ps without) and the port registers within 46 ps
+# (65 ps), and the routed layout meets the 35.5 ps port window at every
+# corner (runs/top-closure.rst)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -max_slew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 45
 
 # Routing: no repair at global route. Its wire estimates clocked the
 # writer's gated queues about 100 ps late and added 7,000 to 13,000 hold
@@ -57,6 +62,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/rce_top/post_route.tcl
 export ROUTE_REPAIR_ROUNDS = 3
 export ROUTE_REPAIR_HOLD_MARGIN = 5
+
+# The routed repair's extraction read the layout of run top-4fac576 18 to
+# 23 ps better in setup than sign-off's extraction did (u_control's status
+# path: +16.5 ps against -6.3 ps): the repair aims that much past zero
+export ROUTE_REPAIR_SETUP_MARGIN = 20
+
+# A wider slew margin for the routed repair than the flow's 15%. At 15%
+# run top-4fac576 left 4 pins of the scan-enable tree over the limit at
+# sign-off; under the function mode's case analysis the timer gives that
+# tree no slew, so no margin reaches it directly (runs/top-closure.rst)
+export ROUTE_REPAIR_SLEW_MARGIN = 30
 
 # The last setup and slew misses that sign-off's extraction finds beyond
 # the repair's are mended by threshold swaps, which keep the routed wires

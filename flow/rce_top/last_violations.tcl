@@ -4,7 +4,11 @@
 # The margins cover the difference between this extraction and sign-off's:
 # the layout of run top-5 read +11.4 ps here and -6.4 ps in sign-off, and
 # its slews up to 20 ps lower.
+# The timer takes the extracted wires through a SPEF file
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef_file $::env(RESULTS_DIR)/5_2_last_violations.spef
+write_spef $spef_file
+read_spef $spef_file
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set setup_margin 25.0
