@@ -212,3 +212,73 @@ above.
 
 Not run in this round: the top on the ECO'd hash views as a whole run,
 and CI from a clean checkout of this commit.
+
+Second round (commit ``a712c20``)
+---------------------------------
+
+Causes read on the routed layout of ``top-4fac576``:
+
+- The four slew pins were on the scan-enable tree (net ``net1702``, a
+  BUFx2 driving about 40 fF). Under the function mode's case analysis the
+  flow's timer gives that tree no slew (0 ps at the driver, 105 ps at
+  ``load_slew1744/A``, where sign-off reads 0.338 ns), so no repair saw it.
+  Freeing ``scan_en`` inside the routed repair was tried once: the repair
+  then timed a -4.9 ns path and wrecked the layout, and it was dropped.
+- The setup gap is the extraction: the flow's extraction reads the status
+  path +16.5 ps where sign-off reads -6.3 ps. Via resistance is not the
+  cause (the same result with and without the platform's via values).
+- Clock arrivals at the tree: the partitions' insides lay 473 to 549 ps
+  (77 ps apart), the port registers 499 to 565 ps.
+
+Changes: the tree builder is bounded to 45 ps of skew (``-max_skew 45``),
+the routed repair aims 20 ps past zero in setup and takes a 30% slew
+margin (``ROUTE_REPAIR_SETUP_MARGIN``, ``ROUTE_REPAIR_SLEW_MARGIN``).
+Trials at the tree from the placement of ``top-4fac576``, estimated, SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - partitions' insides (ps)
+     - port registers (ps)
+     - all sinks spread (ps)
+     - setup after the tree's repair
+   * - stock (``top-4fac576``)
+     - 473 to 549
+     - 499 to 565
+     - 116.6
+     - -24.0 ps, TNS -528
+   * - ``-max_skew 60``
+     - not read
+     - 506 to 571
+     - 89.2
+     - 321 ends over 4% of the period
+   * - ``-max_skew 45``
+     - 533 to 550
+     - 521 to 567
+     - 81.0
+     - -24.1 ps, TNS -27
+   * - ``-max_skew 35``
+     - 539 to 548
+     - 544 to 591
+     - 88.8
+     - -4.5 ps, TNS -7
+
+Routed, both 45 and 35 were judged by sign-off's slack, electrical and
+clocks groups (``--only``): with 35, 21 port registers fell outside the
+window at SS (36.1 ps); with 45 all three groups pass. ``make final-top``
+at commit ``a712c20`` then built a routed DEF byte for byte equal to that
+trial's, so the trial's figures are this commit's layout:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed (worst slew 0.2853 ns at SS)
+   PASS  slack        36 of 36 items passed (setup +0.011903 ns SS, hold +0.000703 ns FF)
+   PASS  clocks       16 of 16 items passed (port skew 0.032442 ns SS, 0 of 1206 over)
+
+Not run on this layout: the whole sign-off run (started and stopped
+unfinished at the session's end), flat timing, the own checks and the
+top on the ECO'd hash. The FF hold of +0.7 ps is thin. The ECO'd hash's
+views were rebuilt with the present edge-pin script (its abstract had
+still joined the closed interior to its pins); its GDS equals the frozen
+hash's within 2 um of the edge on every layer.
