@@ -29,7 +29,11 @@ slew limit at SS, 317 port registers lie outside the skew window at SS
 (96 at TT, 2 at FF), and the levels check finds no run of the partitions
 on their rebuilt GDS files. Both partitions' whole runs were then repeated
 on those files and pass again (`signoff-rce_hash` and `signoff-rce_cluster`
-of commit `047a64a`), so the top's next whole run judges them. Routing, DRC, LVS, crossings, equivalence,
+of commit `047a64a`), so the top's next whole run judges them. Commit
+`a712c20` bounds the top's clock tree to 45 ps of skew and gives the routed
+repair setup and slew margins; on its layout sign-off's slack, electrical
+and clocks groups pass (`--only`: setup +11.9 ps, hold +0.7 ps, port skew
+32.4 ps at SS, runs/top-closure.rst), but no whole run of it exists yet. Routing, DRC, LVS, crossings, equivalence,
 hold, clock slew, IR and every functional group pass. The top on the
 ECO'd hash is configured (`signoff/rce_top_eco.toml`) but not yet run
 whole. Open items stand in `signoff/pending`, and `runs/top-closure.rst`
