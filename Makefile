@@ -105,6 +105,12 @@ SIGNOFF_LOGS = $(SIGNOFF_DIR)/logs
 SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_JOBS ?= 4
 RECORD ?= 0
+# RELEASE = 1 applies the release bars to every run, so that nothing may
+# be open
+RELEASE ?= 0
+# The two partitions are built side by side, each at the flow's fixed
+# thread count
+PARTITION_JOBS ?= 2
 ECO_NETLISTS = $(SIGNOFF_DIR)/eco_netlists
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
@@ -123,7 +129,7 @@ define signoff_run
 	@echo "== signoff run signoff/$(1).toml"; \
 	if [ ! -f signoff/$(1).toml ]; then echo "FAIL $(1): no signoff/$(1).toml" | tee -a $(SIGNOFF_SUMMARY); \
 	else \
-	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b' $(SIGNOFF_LOGS)/$(1).log | tail -1); \
 	  echo "$${verdict:-FAIL $(1): no verdict, log $(SIGNOFF_LOGS)/$(1).log}" >> $(SIGNOFF_SUMMARY); \
 	fi
@@ -141,8 +147,8 @@ endef
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) $(SIGNOFF_SUMMARY) $(ECO_NETLISTS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_step,build-partitions,$(MAKE) --no-print-directory final-hash final-cluster)
-	$(call signoff_step,views-partitions,$(MAKE) --no-print-directory views-hash views-cluster)
+	$(call signoff_step,build-partitions,$(MAKE) --no-print-directory -j$(PARTITION_JOBS) final-hash final-cluster)
+	$(call signoff_step,views-partitions,$(MAKE) --no-print-directory -j$(PARTITION_JOBS) views-hash views-cluster)
 	$(call signoff_step,build-top,$(MAKE) --no-print-directory final-top)
 	$(call signoff_step,build-eco,for target in $(ECO_TARGETS); do \
 	  $(call make_knows,$$target) || { echo "FAIL build-eco: make has no target $$target"; exit 1; }; done \
