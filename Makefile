@@ -106,8 +106,12 @@ SIGNOFF_SUMMARY = $(SIGNOFF_DIR)/summary.txt
 SIGNOFF_JOBS ?= 4
 RECORD ?= 0
 # RELEASE = 1 applies the release bars to every run, so that nothing may
-# be open
+# be open. A release compares its figures with runs/signoff.csv, so the
+# record is written by a run of its own (RECORD = 1) and committed first.
 RELEASE ?= 0
+ifeq ($(RELEASE)$(RECORD),11)
+$(error RELEASE=1 compares with the committed record and RECORD=1 writes it: run make signoff RECORD=1, commit runs/signoff.csv, then make signoff RELEASE=1)
+endif
 # The two partitions are built side by side, each at the flow's fixed
 # thread count
 PARTITION_JOBS ?= 2
