@@ -12,18 +12,18 @@ rce_cluster,setup_slack_ns,0.011228
 rce_cluster,synth_cells,57432
 rce_cluster,timed_endpoints,61686
 rce_cluster,wire_length_um,469865
-rce_hash,cell_area_um2,3975.21
+rce_hash,cell_area_um2,4041.08
 rce_hash,core_area_um2,22702.6
 rce_hash,die_area_um2,22702.6
 rce_hash,excepted_endpoints,0
 rce_hash,exceptions,4
-rce_hash,hold_slack_ns,0.008613
+rce_hash,hold_slack_ns,0.006816
 rce_hash,period_ns,0.709
-rce_hash,power_mw,65.0421
-rce_hash,setup_slack_ns,0.022375
+rce_hash,power_mw,65.3071
+rce_hash,setup_slack_ns,0.029573
 rce_hash,synth_cells,17049
 rce_hash,timed_endpoints,22514
-rce_hash,wire_length_um,304491
+rce_hash,wire_length_um,307445
 rce_hash_eco,cell_area_um2,4038.67
 rce_hash_eco,core_area_um2,22702.6
 rce_hash_eco,die_area_um2,22702.6
@@ -39,16 +39,30 @@ rce_hash_eco,synth_cells,17088
 rce_hash_eco,timed_endpoints,22514
 rce_hash_eco,wire_length_um,307879
 rce_top,bench_steps_per_kcycle,786
-rce_top,cell_area_um2,10643.4
+rce_top,cell_area_um2,10680.6
 rce_top,core_area_um2,251476
 rce_top,die_area_um2,251476
 rce_top,excepted_endpoints,4222
 rce_top,exceptions,15
-rce_top,hold_slack_ns,0.002903
+rce_top,hold_slack_ns,0.000703
 rce_top,max_delays_ns,8.449
 rce_top,period_ns,0.709
-rce_top,power_mw,32.308
-rce_top,setup_slack_ns,-0.006257
+rce_top,power_mw,622.323
+rce_top,setup_slack_ns,0.011903
 rce_top,synth_cells,47349
 rce_top,timed_endpoints,65214
-rce_top,wire_length_um,1.51357e+06
+rce_top,wire_length_um,1.52475e+06
+rce_top_eco,bench_steps_per_kcycle,786
+rce_top_eco,cell_area_um2,10680.6
+rce_top_eco,core_area_um2,251476
+rce_top_eco,die_area_um2,251476
+rce_top_eco,excepted_endpoints,4222
+rce_top_eco,exceptions,15
+rce_top_eco,hold_slack_ns,0.000703
+rce_top_eco,max_delays_ns,8.449
+rce_top_eco,period_ns,0.709
+rce_top_eco,power_mw,622.386
+rce_top_eco,setup_slack_ns,0.011903
+rce_top_eco,synth_cells,47349
+rce_top_eco,timed_endpoints,65214
+rce_top_eco,wire_length_um,1.52475e+06
