@@ -308,24 +308,25 @@ their power is added as the specification states.
      - drop (% of supply)
      - limit (%)
    * - ``rce_hash``
-     - ``signoff-rce_hash-1c45074``, ``1c45074``
+     - ``signoff-0125317``, ``0125317``
      - 65.3
      - 0.31
      - 0.75
    * - ``rce_cluster``
-     - ``signoff-rce_cluster``, ``2014965``
+     - ``signoff-0125317``, ``0125317``
      - 131.1
      - 0.63
      - 0.75
    * - ``rce_top``, each partition with its own power
-     - ``top-91fa29b``, ``91fa29b``
-     - 621.5
+     - ``signoff-0125317``, ``0125317``
+     - 622.3
      - VDD 0.93, VSS 1.17
      - 2.25
 
 Adding the worst figures of both levels, a cell in a cluster sees at most
 0.63 + 1.17 = 1.80% of the 3%. The figures are recorded in
-``runs/top-routing.rst``.
+``runs/signoff-0125317.rst`` (the same as in the earlier runs of
+``runs/top-routing.rst``).
 
 Keep-outs
 ---------
@@ -346,7 +347,7 @@ The partitions' own wire that continues an edge pin is part of the pin in
 their abstracts, and their via cuts within 1 um of the edge are in the
 abstracts too, so that the top's router keeps end-of-line and cut spacing
 to them. With these abstracts sign-off's routing check and DRC of the
-routed top find no violation (run ``top-4fac576``).
+routed top find no violation (runs ``top-4fac576`` and ``signoff-0125317``).
 
 Estimates
 ---------
@@ -375,31 +376,40 @@ Timing results
      - verdict
      - setup / hold slack (ps)
    * - ``rce_hash``
-     - ``signoff-rce_hash-1c45074``, ``1c45074``
+     - ``signoff-0125317``, ``0125317``
      - SIGNOFF PASS
      - +29.6 / +6.8
    * - ``rce_cluster``
-     - ``signoff-rce_cluster``, ``2014965``
+     - ``signoff-0125317``, ``0125317``
      - SIGNOFF PASS
      - +11.2 / +1.6
    * - ``rce_top``
-     - ``top-4fac576``, ``4fac576``
-     - SIGNOFF FAIL, open items in ``signoff/pending``
-     - -6.3 / +2.9
+     - ``signoff-0125317``, ``0125317``
+     - SIGNOFF PASS
+     - +11.9 / +0.7
+   * - ``rce_hash`` after the ECO
+     - ``signoff-0125317``, ``0125317``
+     - SIGNOFF PASS
+     - +25.6 / +5.6
+   * - ``rce_top`` on the ECO'd hash
+     - ``signoff-0125317``, ``0125317``
+     - SIGNOFF PASS
+     - +11.9 / +0.7
 
 Flat timing judges register-to-register paths across every level with
 each level's routed netlist and extracted parasitics, in both modes at SS
-and FF (``make flat``). Before the ECO it was run on the three sign-off
-runs above and is recorded in ``runs/top-closure.rst``. Every path
-between the top and a partition met (setup +31.3 ps at SS, hold +16.7 ps
-at FF). The one miss is the top's own path from ``control_fabric_seen_n``
-to the status snapshot, -6.3 ps at SS in the functional mode, which the
-top's sign-off run shows as well. Flat timing after the ECO, on the ECO'd hash, is recorded in
-``runs/hash-eco.rst``.
+and FF (``make flat``). Before and after the ECO it ran on the outputs of
+the sign-off runs above, and both are recorded in
+``runs/signoff-0125317.rst`` and ``runs/hash-eco.rst``. Every path met:
+register to register +14.8 ps setup at SS and +0.7 ps hold at FF, and
+between the top and a partition +18.1 ps setup and +7.8 ps hold, the same
+to 0.1 ps after the ECO. The top's worst hold path (+0.7 ps at FF, a scan
+path inside ``u_control``) is thin in sign-off and flat alike.
 
 ``make signoff`` rebuilds every level and the ECO from a clean checkout,
 runs the sign-off command on each configuration one at a time, then flat
 timing before and after the ECO and the project's own checks. It writes
 each verdict into ``build/signoff/summary.txt`` and fails unless every
 line is a pass. ``RECORD=1`` lets the sign-off runs record their figures
-in ``runs/signoff.csv``.
+in ``runs/signoff.csv``; ``RELEASE=1`` then applies the release bars,
+which compare each run's figures with that record.

@@ -253,6 +253,46 @@ exists (every mode and corner, extracted).
      - router 0 violations
      - 0 (router, sign-off routing and DRC)
      - 10,643 um2 of cells without partitions
+   * - signoff-0125317
+     - 0125317
+     - rce_hash
+     - GDS, whole sign-off (PASS), clean checkout
+     - +29.6
+     - 0
+     - +6.8
+     - router 0 violations
+     - 0 (router, sign-off routing and DRC)
+     - 4,041 um2 of cells
+   * - signoff-0125317
+     - 0125317
+     - rce_cluster
+     - GDS, whole sign-off (PASS), clean checkout
+     - +11.2
+     - 0
+     - +1.6
+     - router 0 violations
+     - 0 (router, sign-off routing and DRC)
+     - 11,363 um2 of cells
+   * - signoff-0125317
+     - 0125317
+     - rce_top
+     - GDS, whole sign-off (PASS), clean checkout; flat timing PASS
+     - +11.9
+     - 0
+     - +0.7
+     - router 0 violations
+     - 0 (router, sign-off routing and DRC on 516 of 2,580 windows)
+     - 10,681 um2 of cells without partitions
+   * - signoff-0125317
+     - 0125317
+     - rce_hash (ECO) and rce_top on it
+     - GDS, whole sign-off of both (PASS); flat timing after the ECO PASS
+     - +25.6 (hash), +11.9 (top)
+     - 0
+     - +5.6 (hash), +0.7 (top)
+     - incremental, 221 nets rerouted
+     - 0
+     - 0 cells added, 55 ties removed, 112 changed
 
 Records:
 
@@ -276,5 +316,9 @@ Records:
   cluster bench's missing test-mux models, and the rest of CI on the fix.
 - ``hash-eco.rst``: the late change of the hash index, carried onto the
   signed-off hash on its spare cells, and its whole sign-off run.
+- ``signoff-0125317.rst``: the first ``make signoff`` from a clean
+  checkout in which every level, the ECO'd hash and the top on it pass
+  their whole sign-off runs, with flat timing before and after the ECO
+  and the own checks.
 - ``signoff.csv``: the main figures of the whole sign-off runs, written by
   ``signoff run --record``.

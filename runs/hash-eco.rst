@@ -94,5 +94,58 @@ frozen run. ``make equiv-hash-eco`` proves the ECO'd netlist equal to the
 patched RTL (16 s), and ``make equiv-hash`` the frozen netlist equal to
 the frozen RTL (18 s).
 
-Not yet run: the top's whole sign-off on the ECO'd hash views
-(``signoff/rce_top_eco.toml``) and flat timing after the ECO.
+The top and flat timing, before and after
+-----------------------------------------
+
+Run ``signoff-0125317`` (``runs/signoff-0125317.rst``) built the frozen
+hash, the ECO and the top from a clean checkout of commit ``0125317`` and
+ran every configuration whole. The hash's figures above repeat there to
+the 0.1 ps. The top's layout, outline, pins and clusters are the same in
+both runs; only the hash's views differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run ``signoff-0125317``)
+     - before the ECO
+     - after the ECO
+   * - hash: cells added, removed, resized, moved
+     - 
+     - 0, 55, 6, 0 (0.59% new or changed by the project's count)
+   * - hash: setup, func SS (ps)
+     - +29.6
+     - +25.6
+   * - hash: hold, worst (ps)
+     - +6.8 (shift FF)
+     - +5.6 (shift FF)
+   * - top: verdict of the whole run
+     - SIGNOFF PASS (``rce_top``)
+     - SIGNOFF PASS (``rce_top_eco``)
+   * - top: setup, func SS (ps)
+     - +11.9
+     - +11.9
+   * - top: hold, FF (ps)
+     - +0.7
+     - +0.7
+   * - top: power at TT with the partitions (mW)
+     - 622.3
+     - 622.4
+   * - flat, register to register: setup SS / hold FF (ps)
+     - +14.8 / +0.7
+     - +14.8 / +0.7
+   * - flat, between levels: setup SS / hold FF (ps)
+     - +18.1 / +7.8
+     - +18.1 / +7.8
+   * - flat, shift mode: setup SS / hold FF (ps)
+     - +2,131.6 / +0.7
+     - +2,131.6 / +0.7
+
+The top's LVS with the ECO'd hash's GDS merged passes (0 shorts). An
+earlier top layout had shown VDD and VSS shorted to the nets of
+``probe_req_tag[1:0]`` between ``u_cluster0`` and the hash, with the
+ECO'd hash only. Since the ECO'd hash's views were rebuilt with the
+present edge-pin script (``scripts/abstract_pins.py``), the short is gone
+(``signoff run signoff/rce_top_eco.toml --only lvs`` on the layout of
+``a712c20``: 7 of 7 items passed, and the whole run above). The old
+abstract, which still joined the closed interior to its pins, is the
+likely cause; no run repeated the short with it.

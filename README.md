@@ -10,70 +10,64 @@ partition: 64 SRAMs and, at the first synthesis, about 290,000 cells.
 
 ![Routed top level](doc/images/rce_top_routed.png)
 
-The picture shows the routed top (commit `91fa29b`, drawn by `make picture
-PICTURE_LEVEL=rce_top PICTURE_STAGE=routed`): the clusters in the four
-corners as their abstracts, the hash in the middle column, the buses of
-the lower clusters running over the upper ones on M7, and the top's logic
-in the north and south strips. The routed partitions are in
+The picture shows the routed top (commit `a712c20`, which commit `0125317`
+rebuilds byte for byte; drawn by `make picture PICTURE_LEVEL=rce_top
+PICTURE_STAGE=routed`): the clusters in the four corners as their
+abstracts, the hash in the middle column, the buses of the lower clusters
+running over the upper ones on M7, and the top's logic in the north and
+south strips. The routed partitions are in
 `doc/images/rce_hash_routed.png` and `doc/images/rce_cluster_routed.png`.
 
-**Status: not signed off as a whole.** The RTL froze at `0543a77` and
-changed since for reasons named in its commits (a new AR address in the
-drain, found by a bench check, and the reset synchronizers' test mux).
-Both partitions are routed and passed their whole sign-off runs
-(SIGNOFF PASS), and the hash after the late ECO passes its own
-(`signoff-rce_hash_eco-a1560c2`, 0.59% of cells new or changed). The
-top's whole sign-off run of commit `4fac576` (`top-4fac576`) ends SIGNOFF
-FAIL: setup misses by 6.3 ps on 8 endpoints at SS, four pins break the
-slew limit at SS, 317 port registers lie outside the skew window at SS
-(96 at TT, 2 at FF), and the levels check finds no run of the partitions
-on their rebuilt GDS files. Both partitions' whole runs were then repeated
-on those files and pass again (`signoff-rce_hash` and `signoff-rce_cluster`
-of commit `047a64a`), so the top's next whole run judges them. Commit
-`a712c20` bounds the top's clock tree to 45 ps of skew and gives the routed
-repair setup and slew margins; on its layout sign-off's slack, electrical
-and clocks groups pass (`--only`: setup +11.9 ps, hold +0.7 ps, port skew
-32.4 ps at SS, runs/top-closure.rst), but no whole run of it exists yet. Routing, DRC, LVS, crossings, equivalence,
-hold, clock slew, IR and every functional group pass. The top on the
-ECO'd hash is configured (`signoff/rce_top_eco.toml`) but not yet run
-whole. Open items stand in `signoff/pending`, and `runs/top-closure.rst`
-gives their causes.
+**Status: every level signed off by its whole run; release 1.0 not yet tagged.** One `make signoff` from a clean checkout of commit
+`0125317` (run `signoff-0125317`, `runs/signoff-0125317.rst`) built every
+level and the ECO from an empty build folder and gave SIGNOFF PASS in
+the whole sign-off runs of rce_hash, rce_cluster, rce_top, the ECO'd
+hash (rce_hash_eco) and the top on the ECO'd hash (rce_top_eco); flat timing before and after
+the ECO passes at SS and FF in both modes, and the own checks (scan shift, four-state reset,
+SLVT, floorplan) pass. The figures of these runs are recorded in
+`runs/signoff.csv`. The release runs (`signoff run --release` at every level and for the ECO, which compare their figures with that record) come next; release 1.0 is not tagged until they pass. Still open, and listed in
+`signoff/pending`: the designed clock trunk of the top (the tree builder,
+bounded to 45 ps of skew, stands in), the scan-enable tree's slews met by
+margin rather than by a repair that sees them, and the insert visibility
+bound, which rests on its derivation.
 
 ## Targets
 
-Each figure names its run: `signoff-rce_hash` and `signoff-rce_cluster`
-are the partitions' whole sign-off runs, `signoff-rce_hash_eco-a1560c2` the
-ECO'd hash's, `top-4fac576` the top's whole run of commit `4fac576`, and
-the other runs are recorded in `runs/`. Sign-off timing is with extracted
+Each figure names its run and commit. `signoff-0125317` is the run above
+(every level's whole sign-off run and `make flat` on its outputs); other
+runs are recorded in `runs/`. Sign-off timing is with extracted
 parasitics, 5% OCV and the uncertainty, in both modes at SS, TT and FF.
 Figures that rest on the typical-only SRAM views (timing through an SRAM,
 power, IR drop) are estimates.
 
-| target | limit | measured | state |
+| target | limit | measured (`signoff-0125317`, commit `0125317`, unless named) | state |
 |---|---|---|---|
-| core clock 709 ps, hash (sign-off, all modes and corners) | slack >= 0 | setup +29.6 ps, hold +6.8 ps (`signoff-rce_hash`, commit `1c45074`, with spare cells; the same again at `047a64a`) | met |
-| core clock 709 ps, cluster (sign-off) | slack >= 0 | setup +11.2 ps, hold +1.6 ps (`signoff-rce_cluster`, commit `2014965`; the same again at `047a64a`) | met |
-| core clock 709 ps, hash after the ECO (sign-off) | slack >= 0 | setup +25.6 ps, hold +5.6 ps, 0.59% of cells new or changed (`signoff-rce_hash_eco-a1560c2`) | met |
-| core clock 709 ps, top (sign-off on the partitions' views) | slack >= 0 | setup -6.3 ps at SS in func (8 endpoints, control_fabric_seen_n to the status snapshot), hold +2.9 ps, shift met (`top-4fac576`) | open |
-| flat timing across the hierarchy, SS and FF, both modes | slack >= 0 | register to register -6.3 ps at SS (the top's own path above), hold +1.6 ps at FF; every path between the top and a partition meets (setup +31.3 ps, hold +16.7 ps worst) (`make flat` on `top-4fac576`) | open |
-| router and sign-off routing violations | none | hash 0, cluster 0, top 0 from the router and 0 in sign-off's routing check and DRC (`top-4fac576`) | met |
-| port registers near the clock's mean arrival (top) | 35.5 ps | 317 of 1,206 over at SS (worst 45.6 ps, the keyframe input stage), 96 at TT, 2 at FF (`top-4fac576`) | open |
-| clock slew at TT (top) | 60 ps | met on every clock pin (`top-4fac576`) | met |
-| slew limit (top) | 0.32 ns | 4 pins over at SS, worst 0.338 ns (`top-4fac576`) | open |
-| static IR drop, partitions | 0.75% | hash 0.31%, cluster 0.63% (sign-off runs) | met (estimates) |
-| static IR drop, top | 2.25% | VDD 0.93%, VSS 1.17% (`top-91fa29b`, each partition with its own workload power); `top-4fac576` read 0.54% on the top's own power alone, since its levels check found no partition run on the rebuilt GDS | met (estimate) |
-| cells | about 330,000 | 293,937 synthesized (4 x 57,432 + 17,049 + 47,160) | PIPES = 2 |
+| core clock 709 ps, hash (sign-off, all modes and corners) | slack >= 0 | setup +29.6 ps, hold +6.8 ps | met |
+| core clock 709 ps, cluster | slack >= 0 | setup +11.2 ps, hold +1.6 ps | met |
+| core clock 709 ps, top (on the partitions' views) | slack >= 0 | setup +11.9 ps (func SS), hold +0.7 ps (FF, a scan path in `u_control`) | met |
+| core clock 709 ps, hash after the ECO | slack >= 0 | setup +25.6 ps, hold +5.6 ps | met |
+| core clock 709 ps, top on the ECO'd hash | slack >= 0 | setup +11.9 ps, hold +0.7 ps (the top's figures unchanged) | met |
+| share of new or changed cells in the ECO | under 3% | 0.59% by the project's count (167 of 28,183 cells: 0 added, 55 removed, 112 changed), 0.22% by sign-off's | met |
+| flat timing, register to register, SS and FF, func and shift | slack >= 0 | before the ECO: setup +14.8 ps, hold +0.7 ps; between levels +18.1 and +7.8 ps. After: the same figures to 0.1 ps | met |
+| router and sign-off rule violations | none | 0 and 0 at every level (the top's DRC deck ran on 516 of 2,580 windows) | met |
+| port registers near the clock's mean arrival (top) | 35.5 ps | 32.4 ps at SS, 0 of 1,206 over | met |
+| clock slew at TT | 60 ps | top 52.3 ps, cluster 32.0, hash 32.6 | met |
+| slew limit | 0.32 ns | worst 0.285 ns (top, SS), 0 pins over at any level | met |
+| static IR drop, partitions | 0.75% | hash 0.31%, cluster 0.63% | met (estimates) |
+| static IR drop, top | 2.25% | VDD 0.93%, VSS 1.17% | met (estimate) |
+| power at TT on the workload | none | 622.3 mW for the top with its partitions | estimate |
+| cells | about 330,000 | 294,126 synthesized (4 x 57,432 + 17,049 + 47,349); 391,795 placed with scan, tree, repair and taps | PIPES = 2 |
 | SRAMs | 64 | 64 | met |
 | starting utilization, clusters and hash | 62%, 63% | 63.2% and 63.0% at the floorplan | met |
 | outline aspect of the top | 1.4 to 1.6 | 594.0 x 423.36 um, 1.403 | met |
 | channels between partitions | at most 12 um | 11.88 to 11.99 um | met |
-| SLVT share | at most 32% of cells | 10.40% of 390,954 cells on the routed netlists (`make slvt`, commit `4fac576`) | met |
+| SLVT share | at most 32% of cells | 10.21% of 391,795 cells on the routed netlists (10.21% after the ECO) | met |
 | probe round trip | at most 7 cycles | 7 (hash 5 port to port, bench test=latency) | met in simulation |
-| sustained march rate | at least 600 steps per 1,000 cycles | 786 (bench workload, `ci-45a7663`) | met in simulation |
+| sustained march rate | at least 600 steps per 1,000 cycles | 786 (bench workload, sign-off's goal) | met in simulation |
 | keyframe pass-through | exactly 2 cycles | 2 (bench, every run) | met in simulation |
 | mutants caught | 85% of 30, 70% of 20 control | hash 90/90%, cluster 86.7/85%, top 90/95% | met |
 | coverage | 90% of lines and branches | lines 100%, branches 99.6 to 100% at every level | met |
-| scan | chains of at most 1,000 flops, shift through every chain | 8, 20 and 104 chains; shift passes on the routed netlists | met |
+| scan | chains of at most 1,000 flops, shift through every chain | 8, 20 and 104 chains; shift passes on the routed netlists, before and after the ECO | met |
 
 ## Using the repository
 
@@ -91,7 +85,7 @@ signs a level off.
 | `signoff run signoff/rce_LEVEL.toml` | a whole sign-off run of one level (the partitions first) |
 | `make flat` | flat timing across the levels from the sign-off runs' outputs |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC of every level, the ECO'd hash included, under `build/handoff/` |
-| `make signoff` | every level and the ECO rebuilt, each sign-off configuration run in turn, flat timing and the own checks, with the verdicts in `build/signoff/summary.txt` (`RECORD=1` records the figures) |
+| `make signoff` | every level and the ECO rebuilt, each sign-off configuration run in turn, flat timing and the own checks, with the verdicts in `build/signoff/summary.txt` (`RECORD=1` records the figures; `RELEASE=1` applies the release bars, against the committed record) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f tools/sim.mk bench-top`, `bench-hash` | the testbenches |
 | `make reset-x`, `scan-shift`, `slvt` | the project's own checks |
