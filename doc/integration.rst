@@ -21,7 +21,13 @@ which is the hash after the late ECO. The ECO keeps the hash's outline,
 pins and macros, so its files carry the module name ``rce_hash`` too. The
 target fails if any view is missing or empty, and the ECO set comes last,
 so that the other three are complete when the ECO's own make targets are
-not there yet.
+not there yet. ``make handoff`` ran in the clean checkout of run
+``signoff-0125317`` after its sign-off runs (commit ``baacec6``, which
+adds only that run's record to ``0125317``) and wrote all four sets with
+their manifests. The make merges each GDS again, so a handed-off GDS
+carries a later date in its headers than the one that sign-off judged.
+Two merges of the cluster's GDS from the same DEF, compared record by
+record, differed only in their 257 date records.
 
 .. list-table::
    :header-rows: 1
