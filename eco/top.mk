@@ -42,6 +42,7 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(rce_top_RESULTS)/6_final.def $(ECO_VIEWS)/6_fi
 	  || { tail -20 $(ECO_TOP_WORK)/gds.log; exit 1; }
 	@if grep -q -e '^\[ERROR\]' -e 'Macro not found' $(ECO_TOP_WORK)/gds.log || ! grep -q 'No orphan cells' $(ECO_TOP_WORK)/gds.log; then \
 	  grep -m10 -e '^\[ERROR\]' -e 'Macro not found' $(ECO_TOP_WORK)/gds.log; echo "FAIL eco: the merge of $@ left cells without layout"; rm -f $@; exit 1; fi
+	python3 scripts/gds_dates.py $@
 	@ls -l $@
 
 gds-top-eco: $(ECO_TOP_RESULTS)/6_final.gds
