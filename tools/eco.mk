@@ -65,6 +65,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_FROZEN)/6_final.odb $(ECO_WORK)/index_points.
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_report do-gds > $(ECO_WORK)/final.log 2>&1 \
 	  || { tail -20 $(ECO_WORK)/final.log; exit 1; }
+	python3 scripts/gds_dates.py $(ECO_RESULTS)/6_final.gds
 	@ls -l $(@D)/6_final.*
 
 # The change reaches every index bit of the new synthesis and of the ECO'd

@@ -105,8 +105,11 @@ cts-$(1): place-$(1)
 route-$(1): cts-$(1)
 	$$($(2)_FLOW) route
 
+# The flow merges the GDS at every make, with the merge's date in its
+# headers; fixed dates keep the same layout the same file
 final-$(1): route-$(1)
 	$$($(2)_FLOW) finish
+	python3 scripts/gds_dates.py $$($(2)_RESULTS)/6_final.gds
 endef
 
 $(eval $(call level_rules,hash,rce_hash))
