@@ -24,10 +24,12 @@ so that the other three are complete when the ECO's own make targets are
 not there yet. ``make handoff`` ran in the clean checkout of run
 ``signoff-0125317`` after its sign-off runs (commit ``baacec6``, which
 adds only that run's record to ``0125317``) and wrote all four sets with
-their manifests. The make merges each GDS again, so a handed-off GDS
-carries a later date in its headers than the one that sign-off judged.
-Two merges of the cluster's GDS from the same DEF, compared record by
-record, differed only in their 257 date records.
+their manifests. At that commit each make merged the GDS again, so a
+handed-off GDS carried a later date in its headers than the one that
+sign-off judged; two merges of the cluster's GDS from the same DEF,
+compared record by record, differed only in their 257 date records.
+From commit ``16bf230`` on, every merged GDS gets fixed header dates
+(``scripts/gds_dates.py``), so the same layout gives the same file.
 
 .. list-table::
    :header-rows: 1
