@@ -320,5 +320,7 @@ Records:
   checkout in which every level, the ECO'd hash and the top on it pass
   their whole sign-off runs, with flat timing before and after the ECO
   and the own checks.
+- ``release-baacec6.rst``: the release runs (``--release``) on the
+  build of run ``signoff-0125317``.
 - ``signoff.csv``: the main figures of the whole sign-off runs, written by
   ``signoff run --record``.

@@ -18,14 +18,14 @@ running over the upper ones on M7, and the top's logic in the north and
 south strips. The routed partitions are in
 `doc/images/rce_hash_routed.png` and `doc/images/rce_cluster_routed.png`.
 
-**Status: every level signed off by its whole run; release 1.0 not yet tagged.** One `make signoff` from a clean checkout of commit
+**Status: every level signed off by its whole run; four of the five release runs pass; release 1.0 not yet tagged.** One `make signoff` from a clean checkout of commit
 `0125317` (run `signoff-0125317`, `runs/signoff-0125317.rst`) built every
 level and the ECO from an empty build folder and gave SIGNOFF PASS in
 the whole sign-off runs of rce_hash, rce_cluster, rce_top, the ECO'd
 hash (rce_hash_eco) and the top on the ECO'd hash (rce_top_eco); flat timing before and after
 the ECO passes at SS and FF in both modes, and the own checks (scan shift, four-state reset,
 SLVT, floorplan) pass. The figures of these runs are recorded in
-`runs/signoff.csv`. The release runs (`signoff run --release` at every level and for the ECO, which compare their figures with that record) come next; release 1.0 is not tagged until they pass. Still open, and listed in
+`runs/signoff.csv`. The release runs (`signoff run --release`, which compare their figures with that record) on commit `baacec6` (that run's build and record; `runs/release-baacec6.rst`) give SIGNOFF PASS for rce_hash, rce_cluster, rce_hash_eco and rce_top; the release run of rce_top_eco has not run yet, so release 1.0 is not tagged. `make handoff` wrote every view set in the same checkout. Still open, and listed in
 `signoff/pending`: the designed clock trunk of the top (the tree builder,
 bounded to 45 ps of skew, stands in), the scan-enable tree's slews met by
 margin rather than by a repair that sees them, and the insert visibility
