@@ -84,7 +84,8 @@ bench-four-state:
 
 # The top bench inside checks on the ports between the partitions, which
 # the bench itself may not reach
-LINK_CHECKS = tests/partition_links/rce_partition_checks.sv tests/partition_links/rce_partition_links_tb.sv
+LINK_CHECKS = tests/partition_links/rce_partition_checks.sv tests/partition_links/rce_frame_start_check.sv \
+  tests/partition_links/rce_partition_links_tb.sv
 
 partition-links:
 	@echo "== building the partition link checks"
