@@ -5,6 +5,7 @@ module rce_partition_links_tb;
   import rce_pkg::*;
 
   rce_top_tb u_bench ();
+  rce_frame_start_check u_frame_start_check ();
 
   // Count the probe credits at every cluster's own ports
   bind rce_cluster rce_partition_checks u_partition_checks (.core_clk(core_clk), .core_rst_n(core_rst_n),
