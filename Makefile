@@ -26,6 +26,7 @@ include tools/handoff.mk
 -include tools/sim.mk
 -include tools/flat.mk
 -include tools/checks.mk
+-include tools/insert_bound.mk
 include tools/eco_equiv.mk
 
 .PHONY: check-floorplan
@@ -38,13 +39,18 @@ check-floorplan:
 LEVELS = rce_hash rce_cluster rce_top
 CI_DIR = build/ci
 
-.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks ci-equiv
-ci: ci-model ci-signoff ci-flow ci-early ci-checks ci-equiv
+.PHONY: ci ci-model ci-signoff ci-flow ci-early ci-checks ci-equiv ci-links
+ci: ci-model ci-signoff ci-flow ci-early ci-checks ci-equiv ci-links
 	@echo "ci: every step passed or is listed in signoff/pending"
 
 ci-model:
 	@echo "== reference model tests"
 	python3 -m pytest -q -p no:cacheprovider model/test_ref.py
+
+# Checks at the partitions' ports and the insert visibility benches, on
+# the RTL
+ci-links:
+	$(MAKE) --no-print-directory partition-links insert-bound insert-random SIM_DIR=$(CI_DIR)/links SIM_THREADS=2
 
 ci-signoff:
 	@for level in $(LEVELS); do \

@@ -9,7 +9,7 @@ S1 to S5, the first layout runs the rows L1 to L4, and the review of the
 late change the rows E1 and E2.
 
 Checks of the core reset's drain, of when an insert is seen and of the
-reset synchronizer's netlist added the rows D1 to D4.
+reset synchronizer's netlist added the rows D1 to D5.
 
 Top bench runs are named by their ``+test`` and ``+case`` arguments in
 ``designs/rce_top.json``, hash bench runs by their ``+test`` argument in
@@ -266,15 +266,18 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - partition link check on every top run (rays up to edge 14 and
        credits up to edge 4 measured)
    * - D3
-     - The bound of n + 36 edges for a probe to see an insert through the
-       top's queue was derived only. No run compared a probe's response
-       with the inserts of its key.
-     - low
-     - None in the design. The top bench moves keys between two pointers
-       while frames run, and the partition link check judges every probe
-       response against the bound.
-     - partition link check, top ``cases`` with ``+reinsert=1`` (worst
-       measured 4 edges late, bound 36)
+     - The bound of n + 36 edges for a probe to see an insert counted four
+       inserts ahead of the last. The staged register, the three-entry
+       insert buffer and the head of the top's queue hold five ahead of an
+       insert taken into the queue's second entry. When each insert loses
+       four grants and waits for the previous insert's read and write, the
+       seventh of a burst of one key is taken on edge n and granted on
+       n + 40, and a probe loaded on n + 39 still reads the old bucket.
+     - medium
+     - The interface states n + 40 and derives it. The RTL is unchanged.
+     - insert bound bench (bursts of 5, 6 and 7 inserts: first seen on
+       n + 32, n + 38 and n + 40, one probe on every edge up to n + 48),
+       partition link check on every top run
    * - D4
      - Synthesis wrote the test-mode mux of ``rce_reset_sync`` as a sum of
        products with the consensus term (``core_rst_n`` and stage 2), so in
@@ -284,3 +287,15 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - The mux is built from an instantiated INVx1 and AO22x1 behind
        ``rce_test_mux``, which synthesis keeps as they are.
      - sign-off ``crossings``
+   * - D5
+     - The interface said that a frame sees every insert taken before its
+       start was written, as if it followed from the insert bound. The
+       first probe of a frame is loaded into the hash 36 core edges after
+       the start write, fewer than the 40 of D3.
+     - low
+     - The interface gives the reason that holds: a start is taken only
+       when the core is idle, so an insert taken before it loses no grant
+       and is granted by n + 20.
+     - frame start check in the partition link check (36 edges in every
+       one of 178 frame starts, each frame's probes judged against the
+       inserts taken before its start write)

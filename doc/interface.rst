@@ -303,17 +303,32 @@ follows:
    * - n + 4 <= m
      - the new bucket, when the insert waits neither in the top's queue
        nor for its bank
-   * - n + 36 <= m
+   * - n + 40 <= m
      - the new bucket in every case
 
 Between these bounds the outcome depends on bank contention and is free.
-The last bound covers the worst case, in which four inserts are ahead of
-this one, one of them at the head of the top's queue, and each of the five
-loses four grants and waits for the previous insert's read and write,
-with one edge more for the top's queue. A frame sees every insert taken before its
-start was written. An insert taken during a frame may or may not be seen
-by the rest of that frame (the order is free), and is seen by every later
-frame.
+The last bound covers the worst case, in which five inserts are ahead of
+this one: one in the staged register, three in the insert buffer and one
+at the head of the top's queue, while this one waits in the queue's second
+entry. The hash's ready and the top's ready are both registered, so the
+oldest of the five is granted on edge n + 5 at the latest. Each insert then
+loses four grants to the four clusters' queue heads and waits one edge for
+the previous insert's read and one for its write, so the other four and
+then this one are each granted 7 edges after the one before, this one on
+edge n + 40. A probe loaded on that edge is granted after the write and
+sees the new bucket.
+
+A frame sees every insert taken before its start was written. The frame's
+first probe is loaded into the hash's input register 36 core edges after
+the last core edge at or before the fabric edge that completes the start
+write, at the earliest, which is less than the bound above. The statement
+holds because a start is accepted only when the core is idle, so no probe
+reaches the hash between the end of one frame and the first probe of the
+next, and an insert taken before the start loses no grant. Each insert
+ahead of it then takes at most 3 edges, so it is granted by edge n + 20,
+16 edges before the first probe. An insert
+taken during a frame may or may not be seen by the rest of that frame
+(the order is free), and is seen by every later frame.
 
 Keyframe pass-through
 ---------------------

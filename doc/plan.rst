@@ -1113,8 +1113,10 @@ simulation of each level in which no control output is unknown after reset
 (``make scan-shift``), the SLVT share (``make slvt``), flat timing
 across the levels (``make flat``) and the partition link check, which runs
 the top bench with checks on the ports between the partitions: the drain
-edges of rays and credits, and that a probe sees every insert taken 36
-edges before it.
+edges of rays and credits, that a probe sees every insert taken 40 edges
+before it, and that the probes of a frame see every insert taken before
+its start was written. The insert bound bench drives the worst case of
+the 40 edges on the top's RTL.
 
 The workload run prints ``FIGURE steps_per_kcycle N``. N is the lowest over
 the eight pipelines of PERF_STEPS x 1000 / PERF_CYCLES, counted in window

@@ -4,7 +4,7 @@ module rce_insert_bound_tb;
 
   import rce_pkg::*;
 
-  localparam int INSERT_VISIBLE_EDGES = 36;
+  localparam int INSERT_VISIBLE_EDGES = 40;
   localparam int BANK = 5;
   localparam int PROBE_EDGES = 48;
   localparam int LOST_GRANTS = CLUSTERS;

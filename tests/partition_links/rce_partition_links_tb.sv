@@ -14,10 +14,10 @@ module rce_partition_links_tb;
 
   // Bounds of the interface, in core edges. Edge 1 is the first edge that
   // samples the core pin low, and an insert taken at the top's pins on edge
-  // n is seen by every probe loaded into the hash on edge n + 36 or later.
+  // n is seen by every probe loaded into the hash on edge n + 40 or later.
   localparam int RAY_DRAIN_EDGES = 17;
   localparam int CREDIT_DRAIN_EDGES = 4;
-  localparam int INSERT_VISIBLE_EDGES = 36;
+  localparam int INSERT_VISIBLE_EDGES = 40;
 
   int drain_rays_limit;
   int drain_credits_limit;
@@ -128,7 +128,7 @@ module rce_partition_links_tb;
   endtask
 
   // Inserts against probes. A probe's response must hold the pointer of the
-  // last insert of its key taken on or before edge m - 36, or of a later
+  // last insert of its key taken on or before edge m - 40, or of a later
   // one, where m is the edge that loads the probe into the hash. A key
   // that was found once is never missed again. A miss on a key never found
   // is not judged, because the insert may have been dropped from a full
