@@ -41,12 +41,17 @@ top's release run, begun before that merge, was stopped.
      - SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults (levels passes on the partitions' release runs)
      - 16 of 16 figures within 2% of the record
    * - ``rce_top_eco``
-     - not run
-     - not run
-     - not run
+     - 21:08
+     - SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 16 of 16 figures within 2% of the record
 
 The top's release run ended at 20:47 after 65 minutes (drc 3,866 s on
 516 of 2,580 windows, routing 3,414 s, lvs 2,296 s).
 
-Not done: the release run of ``rce_top_eco`` (about an hour), and the tag
-``v1.0``, which waits for a release run of every configuration.
+The release run of ``rce_top_eco`` ran alone, in the same checkout and
+build with nothing made in between, and ended at 22:21 after 72 minutes
+(drc 4,316 s, routing 3,514 s, lvs 2,361 s). Its figures are the top's:
+setup +11.9 ps, hold +0.7 ps, power 622.4 mW.
+
+Every configuration has passed its release run, so commit ``baacec6`` is
+tagged ``v1.0``.

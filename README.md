@@ -18,18 +18,30 @@ running over the upper ones on M7, and the top's logic in the north and
 south strips. The routed partitions are in
 `doc/images/rce_hash_routed.png` and `doc/images/rce_cluster_routed.png`.
 
-**Status: every level signed off by its whole run; four of the five release runs pass; release 1.0 not yet tagged.** One `make signoff` from a clean checkout of commit
+**Status: release 1.0 (tag `v1.0`, commit `baacec6`) is signed off at
+every level.** One `make signoff` from a clean checkout of commit
 `0125317` (run `signoff-0125317`, `runs/signoff-0125317.rst`) built every
-level and the ECO from an empty build folder and gave SIGNOFF PASS in
-the whole sign-off runs of rce_hash, rce_cluster, rce_top, the ECO'd
-hash (rce_hash_eco) and the top on the ECO'd hash (rce_top_eco); flat timing before and after
-the ECO passes at SS and FF in both modes, and the own checks (scan shift, four-state reset,
-SLVT, floorplan) pass. The figures of these runs are recorded in
-`runs/signoff.csv`. The release runs (`signoff run --release`, which compare their figures with that record) on commit `baacec6` (that run's build and record; `runs/release-baacec6.rst`) give SIGNOFF PASS for rce_hash, rce_cluster, rce_hash_eco and rce_top; the release run of rce_top_eco has not run yet, so release 1.0 is not tagged. `make handoff` wrote every view set in the same checkout. Still open, and listed in
-`signoff/pending`: the designed clock trunk of the top (the tree builder,
-bounded to 45 ps of skew, stands in), the scan-enable tree's slews met by
-margin rather than by a repair that sees them, and the insert visibility
-bound, which rests on its derivation.
+level and the ECO from an empty build folder and gave SIGNOFF PASS in the
+whole sign-off runs of rce_hash, rce_cluster, rce_top, the ECO'd hash
+(rce_hash_eco) and the top on the ECO'd hash (rce_top_eco). Flat timing
+before and after the ECO passes at SS and FF in both modes, and the own
+checks (scan shift, four-state reset, SLVT, floorplan) pass. The figures
+of these runs are recorded in `runs/signoff.csv`. Commit `baacec6` adds
+that record and nothing that changes the design or the flow, and the
+release runs on it (`signoff run --release`, run `release-baacec6`,
+`runs/release-baacec6.rst`) give SIGNOFF PASS for all five
+configurations, each with its figures within 2% of the record. `make
+handoff` wrote every view set in the same checkout.
+
+Still open, and listed in `signoff/pending`: the designed clock trunk of
+the top (the tree builder, bounded to 45 ps of skew, stands in) and the
+scan-enable tree's slews, met by margin rather than by a repair that sees
+them. After the release, a directed bench showed that the interface's
+bound for a probe to see an insert was 4 edges short: the RTL reaches
+n + 40, not n + 36 (`doc/design_review.rst`, row D3). The interface now
+states n + 40, with the RTL and every signed-off result unchanged, and
+the insert bound benches and the frame start check are in
+`tests/README.rst`. The interface in `v1.0` still states n + 36.
 
 ## Targets
 
@@ -79,7 +91,7 @@ signs a level off.
 
 | command | what it does |
 |---|---|
-| `make -j2 ci` | the test command: model tests, lock, design, bench, coverage and mutants of every level, the flow of every level to GDS, early sign-off, floorplan, stage and equivalence checks |
+| `make -j2 ci` | the test command: model tests, lock, design, bench, coverage and mutants of every level, the flow of every level to GDS, early sign-off, floorplan, stage and equivalence checks, the partition link checks and the insert visibility benches |
 | `make place-hash`, `place-cluster`, `place-top` | synthesis and layout through placement (`VIEW_STAGE=place` places the top on placed partitions) |
 | `make final-hash`, `final-cluster`, `views-hash`, `views-cluster`, `final-top` | routing to GDS, the partitions' hand-off views, and the top on them |
 | `signoff run signoff/rce_LEVEL.toml` | a whole sign-off run of one level (the partitions first) |
@@ -89,6 +101,7 @@ signs a level off.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f tools/sim.mk bench-top`, `bench-hash` | the testbenches |
 | `make reset-x`, `scan-shift`, `slvt` | the project's own checks |
+| `make partition-links`, `insert-bound`, `insert-random` | the checks at the partitions' ports around the top bench, and the insert visibility benches (`tests/README.rst`) |
 | `make picture` | the layout pictures |
 
 `build/` is a link to a folder under `/var/cache` that you make by hand;
