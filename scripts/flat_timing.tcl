@@ -8,7 +8,7 @@ set report_dir $::env(FLAT_REPORT_DIR)
 set levels [dict create rce_top $::env(FLAT_TOP) rce_cluster $::env(FLAT_CLUSTER) rce_hash $::env(FLAT_HASH)]
 set partitions {u_cluster0 rce_cluster u_cluster1 rce_cluster u_cluster2 rce_cluster u_cluster3 rce_cluster u_hash rce_hash}
 file mkdir $report_dir
-foreach report {summary annotation missing_parasitics setup_paths hold_paths setup_crossing_paths hold_crossing_paths
+foreach report {summary pins annotation missing_parasitics setup_paths hold_paths setup_crossing_paths hold_crossing_paths
     setup_register_paths hold_register_paths setup_register_crossing_paths hold_register_crossing_paths} {
   file delete $report_dir/$report.txt
 }
@@ -195,4 +195,12 @@ foreach {side delay} {setup max hold min} {
   }
 }
 close $summary
+
+# On request, the worst slack through every partition pin, for a
+# comparison with the top timed on the partitions' views
+if {[info exists ::env(FLAT_PIN_SLACK)] && $::env(FLAT_PIN_SLACK) eq "1"} {
+  source scripts/pin_slack.tcl
+  set count [write_pin_slack $report_dir/pins.txt $partitions 0]
+  puts "flat timing: slack through $count partition pins in $report_dir/pins.txt"
+}
 puts "flat timing: reports in $report_dir"
