@@ -57,3 +57,29 @@ flat-placed-inputs:
 
 flat-placed: flat-placed-inputs
 	$(call flat_run,placed,estimated,ideal,$(FLAT_DIR)/placed/rce_top,$(FLAT_DIR)/placed/rce_cluster,$(FLAT_DIR)/placed/rce_hash)
+
+# The top timed on its partitions' timing views, as its sign-off run times
+# it, against flat timing, pin by pin: one laypnr session a mode and corner
+# on the views (scripts/view_timing.tcl) and one flat (FLAT_PIN_SLACK=1),
+# then scripts/view_compare.py. FLAT_VIEW_DIRS names the view folders, and
+# FLAT_HASH the hash's sign-off run, so that the ECO'd hash is compared
+# with its own views.
+FLAT_VIEW_DIRS ?= build/views/rce_cluster build/views/rce_hash
+
+.PHONY: flat-views
+flat-views:
+	@mkdir -p $(FLAT_DIR)/views/$(FLAT_NAME)
+	@fail=0; for mode in func shift; do for corner in SS FF; do \
+	  run=$(FLAT_DIR)/views/$(FLAT_NAME); \
+	  echo "== views against flat timing $(FLAT_NAME): $$mode at $$corner"; \
+	  FLOW_HOME=$(FLOW_HOME) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_TOP=$(FLAT_TOP) VIEW_DIRS="$(FLAT_VIEW_DIRS)" \
+	    VIEW_REPORT_DIR=$$run/views_$${mode}_$$corner \
+	    $(LAYOUT) -exit -no_init -threads $(FLAT_THREADS) scripts/view_timing.tcl > $$run/views_$${mode}_$$corner.log 2>&1 \
+	    || { grep -h '^FAIL\|^Error' $$run/views_$${mode}_$$corner.log; echo "   view session failed, log $$run/views_$${mode}_$$corner.log"; fail=1; }; \
+	  FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=spef FLAT_CLOCKS=propagated \
+	    FLAT_TOP=$(FLAT_TOP) FLAT_CLUSTER=$(FLAT_CLUSTER) FLAT_HASH=$(FLAT_HASH) FLAT_REPORT_DIR=$$run/flat_$${mode}_$$corner \
+	    FLAT_PIN_SLACK=1 $(LAYOUT) -exit -no_init -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $$run/flat_$${mode}_$$corner.log 2>&1 \
+	    || { grep -h '^FAIL\|^Error' $$run/flat_$${mode}_$$corner.log; echo "   flat session failed, log $$run/flat_$${mode}_$$corner.log"; fail=1; }; \
+	done; done; \
+	python3 scripts/view_compare.py $(FLAT_DIR)/views/$(FLAT_NAME) || fail=1; \
+	exit $$fail

@@ -44,4 +44,6 @@ handoff-eco-views:
 # The ECO'd hash comes last, so that a missing ECO leaves the other sets
 # complete
 handoff: handoff-rce_cluster handoff-rce_hash handoff-rce_top handoff-rce_hash_eco
+	python3 scripts/check_view_corners.py $(HANDOFF_DIR)/rce_cluster:rce_cluster $(HANDOFF_DIR)/rce_hash:rce_hash \
+	  $(HANDOFF_DIR)/rce_top:rce_top $(HANDOFF_DIR)/rce_hash_eco:rce_hash
 	@echo "handoff: rce_cluster, rce_hash, rce_top and rce_hash_eco under $(HANDOFF_DIR), each with its manifest.tsv"
