@@ -35,6 +35,26 @@ check-floorplan:
 	python3 scripts/check_floorplan.py rce_cluster build/rce_cluster/placed.def
 	python3 scripts/check_floorplan.py rce_top build/rce_top/placed.def
 
+# Timing views of the partitions: each corner's view must carry that
+# corner's own delays (scripts/check_view_corners.py). VIEW_CHECK lists
+# FOLDER:LEVEL pairs. check-views-cases runs this check and the comparison
+# of views with flat timing (make flat-views) on the bad cases in
+# tests/cases/, each of which must fail.
+VIEW_CHECK ?= build/views/rce_cluster:rce_cluster build/views/rce_hash:rce_hash
+
+.PHONY: check-views check-views-cases
+check-views:
+	python3 scripts/check_view_corners.py $(VIEW_CHECK)
+
+check-views-cases:
+	@fail=0; \
+	for case in "scripts/check_view_corners.py tests/cases/view_corners/fast_with_slow_delays:blk" \
+	    "scripts/view_compare.py tests/cases/view_compare/optimistic_fast_view" \
+	    "scripts/view_compare.py tests/cases/view_compare/hidden_miss"; do \
+	  if python3 $$case > /dev/null 2>&1; then echo "FAIL $$case passed a bad case"; fail=1; \
+	  else echo "PASS $$case fails on the bad case"; fi; \
+	done; exit $$fail
+
 # Continuous integration: the README's test command
 LEVELS = rce_hash rce_cluster rce_top
 CI_DIR = build/ci
@@ -73,7 +93,7 @@ ci-early: ci-flow
 	done
 
 ci-checks: ci-flow
-	$(MAKE) --no-print-directory check-floorplan flow-check-hash flow-check-cluster flow-check-top
+	$(MAKE) --no-print-directory check-floorplan flow-check-hash flow-check-cluster flow-check-top check-views check-views-cases
 
 # An equivalence miss is open only while signoff/pending lists it
 ci-equiv: ci-flow
@@ -170,6 +190,11 @@ signoff:
 	$(call signoff_run,$(ECO_TOP_CONFIG))
 	$(call signoff_step,flat,$(MAKE) --no-print-directory flat)
 	$(call signoff_step,flat-eco,$(MAKE) --no-print-directory flat FLAT_HASH=$(SIGNOFF_DIR)/$(ECO_HASH_CONFIG) FLAT_NAME=eco)
+	$(call signoff_step,view-corners,$(MAKE) --no-print-directory check-views \
+	  VIEW_CHECK="build/views/rce_cluster:rce_cluster build/views/rce_hash:rce_hash $(ECO_VIEWS):rce_hash")
+	$(call signoff_step,flat-views,$(MAKE) --no-print-directory flat-views)
+	$(call signoff_step,flat-views-eco,$(MAKE) --no-print-directory flat-views FLAT_HASH=$(SIGNOFF_DIR)/$(ECO_HASH_CONFIG) \
+	  FLAT_VIEW_DIRS="build/views/rce_cluster $(ECO_VIEWS)" FLAT_NAME=eco)
 	$(call signoff_step,eco-netlists,mkdir -p $(ECO_NETLISTS) \
 	  && cp $(rce_top_RESULTS)/6_final.v $(ECO_NETLISTS)/rce_top.v \
 	  && cp $(rce_cluster_RESULTS)/6_final.v $(ECO_NETLISTS)/rce_cluster.v \
