@@ -414,6 +414,17 @@ between the top and a partition +18.1 ps setup and +7.8 ps hold, the same
 to 0.1 ps after the ECO. The top's worst hold path (+0.7 ps at FF, a scan
 path inside ``u_control``) is thin in sign-off and flat alike.
 
+If you time the block on the partitions' models rather than flat, leave
+a margin on hold at the partition ports. Each model is written in a
+session with its own corner's libraries only, and its delay arcs take
+1.43 to 2.02 times as long at SS as at FF. Against flat timing,
+pin by pin through the 3,310 partition pins, the models read setup
+between 18.0 ps worse and 8.0 ps better. They read hold between 7.8 ps
+worse and 13.7 ps better, the 13.7 ps at SS on a hash-to-cluster path
+with 225 ps of slack. A model holds one delay table for each arc, so its
+hold does not take the fastest path to an output (``runs/views-baacec6.rst``,
+on the release's views and sign-off outputs, before and after the ECO).
+
 ``make signoff`` rebuilds every level and the ECO from a clean checkout,
 runs the sign-off command on each configuration one at a time, then flat
 timing before and after the ECO and the project's own checks. It writes

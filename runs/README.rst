@@ -322,5 +322,8 @@ Records:
   and the own checks.
 - ``release-baacec6.rst``: the release runs (``--release``) on the
   build of run ``signoff-0125317``.
+- ``views-baacec6.rst``: the partitions' timing views of release 1.0
+  checked corner by corner, and the top on them compared pin by pin with
+  flat timing.
 - ``signoff.csv``: the main figures of the whole sign-off runs, written by
   ``signoff run --record``.

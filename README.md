@@ -41,7 +41,12 @@ bound for a probe to see an insert was 4 edges short: the RTL reaches
 n + 40, not n + 36 (`doc/design_review.rst`, row D3). The interface now
 states n + 40, with the RTL and every signed-off result unchanged, and
 the insert bound benches and the frame start check are in
-`tests/README.rst`. The interface in `v1.0` still states n + 36.
+`tests/README.rst`. The interface in `v1.0` still states n + 36. Also
+after the release, the partitions' timing views were checked corner by
+corner and the top on those views was compared pin by pin with flat
+timing (`runs/views-baacec6.rst`): each view carries its own corner's
+delays, and the views read at most 13.7 ps more slack than flat timing
+at any partition pin and pass no pin that flat timing fails.
 
 ## Targets
 
@@ -91,13 +96,14 @@ signs a level off.
 
 | command | what it does |
 |---|---|
-| `make -j2 ci` | the test command: model tests, lock, design, bench, coverage and mutants of every level, the flow of every level to GDS, early sign-off, floorplan, stage and equivalence checks, the partition link checks and the insert visibility benches |
+| `make -j2 ci` | the test command: model tests, lock, design, bench, coverage and mutants of every level, the flow of every level to GDS, early sign-off, floorplan, stage and equivalence checks, the partitions' view corners, the partition link checks and the insert visibility benches |
 | `make place-hash`, `place-cluster`, `place-top` | synthesis and layout through placement (`VIEW_STAGE=place` places the top on placed partitions) |
 | `make final-hash`, `final-cluster`, `views-hash`, `views-cluster`, `final-top` | routing to GDS, the partitions' hand-off views, and the top on them |
 | `signoff run signoff/rce_LEVEL.toml` | a whole sign-off run of one level (the partitions first) |
 | `make flat` | flat timing across the levels from the sign-off runs' outputs |
+| `make flat-views`, `check-views`, `check-views-cases` | the top on the partitions' timing views against flat timing, pin by pin; the corner order of each view's delays; both checks on bad cases that must fail |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC of every level, the ECO'd hash included, under `build/handoff/` |
-| `make signoff` | every level and the ECO rebuilt, each sign-off configuration run in turn, flat timing and the own checks, with the verdicts in `build/signoff/summary.txt` (`RECORD=1` records the figures; `RELEASE=1` applies the release bars, against the committed record) |
+| `make signoff` | every level and the ECO rebuilt, each sign-off configuration run in turn, flat timing, the views against flat timing and the own checks, with the verdicts in `build/signoff/summary.txt` (`RECORD=1` records the figures; `RELEASE=1` applies the release bars, against the committed record) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f tools/sim.mk bench-top`, `bench-hash` | the testbenches |
 | `make reset-x`, `scan-shift`, `slvt` | the project's own checks |
