@@ -169,10 +169,23 @@ def test_ray_ends_past_t_far():
     assert march.result == ref.NO_SURFACE
 
 
-# generated cases
+# generated cases: every scene that the generator names must be there and
+# replay; tests/cases also holds the inputs of the project's other checks,
+# named here, and nothing else
 
-@pytest.mark.parametrize("name", sorted(os.listdir(CASES)) if os.path.isdir(CASES) else ["missing"])
+import make_cases  # noqa: E402
+
+CHECK_CASES = {"view_corners", "view_compare"}
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.CASES))
 def test_case_files_replay(name):
     folder = os.path.join(CASES, name)
-    assert os.path.isdir(folder), "tests/cases is missing, run model/make_cases.py"
+    assert os.path.isdir(folder), f"tests/cases/{name} is missing, run model/make_cases.py"
     assert ref.replay_case(folder) == []
+
+
+def test_case_folders_known():
+    assert os.path.isdir(CASES), "tests/cases is missing, run model/make_cases.py"
+    unknown = set(os.listdir(CASES)) - set(make_cases.CASES) - CHECK_CASES
+    assert not unknown, f"tests/cases holds folders that are neither scenes nor check cases: {sorted(unknown)}"
