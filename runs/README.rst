@@ -325,5 +325,7 @@ Records:
 - ``views-baacec6.rst``: the partitions' timing views of release 1.0
   checked corner by corner, and the top on them compared pin by pin with
   flat timing.
+- ``ci-f887cd4.rst``: the CI run from a clean checkout with the view
+  checks, and the model tests' fix that it needed.
 - ``signoff.csv``: the main figures of the whole sign-off runs, written by
   ``signoff run --record``.
