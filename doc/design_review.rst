@@ -6,7 +6,8 @@ requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. Every finding below was accepted and
 the plan was changed. A second review of the specification added the rows
 S1 to S5, the first layout runs the rows L1 to L4, and the review of the
-late change the rows E1 and E2.
+late change the rows E1 and E2. The check of the partitions' timing views
+against flat timing added the row L5.
 
 Checks of the core reset's drain, of when an insert is seen and of the
 reset synchronizer's netlist added the rows D1 to D5.
@@ -213,6 +214,22 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - Hold is repaired again with the shift constraints after the clock
        tree.
      - sign-off ``slack`` in mode shift
+   * - L5
+     - The top's sign-off times the top on the partitions' Liberty views as
+       given. A fast view that carries the slow corner's clock-to-output,
+       as a view written with several corners loaded can, hides hold
+       misses at the partitions' ports. With the cluster's and the hash's
+       fast views replaced by their slow ones, the top reads hold up to
+       191.2 ps better than flat timing (``u_cluster1/scan_out[4]`` at FF,
+       687.7 against 496.5 ps).
+     - high
+     - Each view is written in a session with one corner's libraries,
+       from the func SDC without its ``set_driving_cell`` lines. Two checks
+       guard it: the corner order of every view's delay arcs, and the top
+       on the views against flat timing at every partition pin (at most
+       13.7 ps optimistic on the release, the bar 20 ps).
+     - ``make check-views`` (CI, ``make signoff``, ``make handoff``),
+       ``make flat-views`` (``make signoff``), ``runs/views-baacec6.rst``
    * - E1
      - Keys that differ only in z crowd buckets after the late change. The
        keys (0, 0, -120), (0, 0, -8) and (0, 0, 33) lie in bank 0, rows 71
