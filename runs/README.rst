@@ -293,6 +293,18 @@ exists (every mode and corner, extracted).
      - incremental, 221 nets rerouted
      - 0
      - 0 cells added, 55 ties removed, 112 changed
+   * - signoff-bf7d8eb
+     - bf7d8eb
+     - every level, the ECO'd hash and the top on it
+     - GDS, whole sign-off of all five configurations with release bars
+       (PASS), clean checkout; flat timing and the view checks PASS
+     - +29.6 (hash), +11.2 (cluster), +11.9 (top), +25.6 (ECO'd hash)
+     - 0
+     - +6.8, +1.6, +0.7, +5.6
+     - routed DEFs equal to those of signoff-0125317
+     - 0 (router, sign-off routing and DRC; the top's DRC on 516 of 2,580
+       windows)
+     - as signoff-0125317
 
 Records:
 
@@ -325,6 +337,9 @@ Records:
 - ``views-baacec6.rst``: the partitions' timing views of release 1.0
   checked corner by corner, and the top on them compared pin by pin with
   flat timing.
+- ``signoff-bf7d8eb.rst``: a whole ``make signoff`` with the release
+  bars from a clean checkout of ``bf7d8eb``, the first with the view
+  checks; every configuration SIGNOFF PASS with the record's figures.
 - ``ci-f887cd4.rst``: the CI run from a clean checkout with the view
   checks, and the model tests' fix that it needed.
 - ``signoff.csv``: the main figures of the whole sign-off runs, written by

@@ -173,6 +173,7 @@ sign-off run and by flat timing. The top's own view (``rce_top_*.lib``)
 is checked for corner order only, since no level above it is timed here.
 The typical views are checked for order only; flat timing runs at SS and
 FF. The ``make signoff`` steps ``view-corners``, ``flat-views`` and
-``flat-views-eco`` were added after release 1.0 and have not yet run in
-a whole ``make signoff``; the figures above are from the targets run
-alone on the release build.
+``flat-views-eco`` were added after release 1.0; the figures above are
+from the targets run alone on the release build. They then ran in the
+whole run ``signoff-bf7d8eb`` (``runs/signoff-bf7d8eb.rst``) and passed
+with the same figures to 0.1 ps.

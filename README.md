@@ -46,11 +46,19 @@ after the release, the partitions' timing views were checked corner by
 corner and the top on those views was compared pin by pin with flat
 timing (`runs/views-baacec6.rst`): each view carries its own corner's
 delays, and the views read at most 13.7 ps more slack than flat timing
-at any partition pin and pass no pin that flat timing fails.
+at any partition pin and pass no pin that flat timing fails. With those
+checks added, one `make signoff RELEASE=1` from a clean checkout of
+commit `bf7d8eb` (run `signoff-bf7d8eb`, `runs/signoff-bf7d8eb.rst`)
+rebuilt every level and the ECO to the same routed DEFs, gave SIGNOFF
+PASS under the release bars for all five configurations with every
+figure of the table below again, and passed flat timing, the view
+checks and the own checks.
 
 ## Targets
 
-Each figure names its run and commit. `signoff-0125317` is the run above
+Each figure names its run and commit. Run `signoff-bf7d8eb` (commit
+`bf7d8eb`, release bars) measured every sign-off and flat timing figure
+of this table again to 0.1 ps. `signoff-0125317` is the run above
 (every level's whole sign-off run and `make flat` on its outputs); other
 runs are recorded in `runs/`. Sign-off timing is with extracted
 parasitics, 5% OCV and the uncertainty, in both modes at SS, TT and FF.
