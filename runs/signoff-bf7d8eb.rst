@@ -53,7 +53,9 @@ Figures
 -------
 
 Every check ``record`` passed: each figure within the record's bars, none
-missing. The slacks equal those of ``signoff-0125317``:
+missing. Of the 432 figures in the five reports, all equal those of
+``signoff-0125317`` except the five RTL simulation times
+(``rtl_simulation_s``). The slacks:
 
 .. list-table::
    :header-rows: 1
