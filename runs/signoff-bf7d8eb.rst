@@ -97,5 +97,16 @@ Not covered
 
 Sign-off's drc samples windows: the top's deck ran on 516 of its 2,580
 windows of 10 um, the cluster's on 72 of 357 and the hash's on 49 of 245,
-as many as in the record. A further draw of the top is in
-``Another draw of the top's windows`` below where it has run.
+as many as in the record. A further draw of the top is below.
+
+Another draw of the top's windows
+---------------------------------
+
+``signoff run signoff/rce_top.toml --only drc --seed 2 -j 14`` on the
+same checkout and build, from 02:50 to 03:44 UTC on 2026-12-25: PASS,
+drc 3 of 3 items (the GDS holds every wire, via, pin and cell of the
+database; the deck ran 258 rules on another 516 of the 2,580 windows),
+0 violations, and 555,429 markers in 15 rules that stock blocks break
+too, which sign-off does not judge. How many windows the two draws share
+was not counted, so the top's DRC has run on at least 516 and at most
+1,032 of its windows; the rest is not checked.
