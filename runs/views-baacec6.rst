@@ -157,7 +157,7 @@ Clocked registers in shift
 
 A clock gate whose test enable is held at 1 can leave its registers
 without a clock in a static timer, and the shift mode holds
-``test_mode`` at 1. In the flat sessions of the release (laypnr's timer,
+``test_mode`` at 1. In the flat sessions of the release (the router's timer,
 FF, ``check_setup -no_clock``), func and shift both clock 76,313
 registers on core_clk and 1,228 on fabric_clk, of 77,551. The 10
 registers without a clock are the hash's spare flops, whose clock pins
