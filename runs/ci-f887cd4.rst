@@ -42,3 +42,8 @@ missing scene. The first run was stopped.
 
 Commit ``bf7d8eb``, which adds only a paragraph to
 ``runs/views-baacec6.rst``, followed during the run.
+
+``.ci/run`` ran again in the same way on commit ``642ee9c``, which adds
+only records and documents to ``f887cd4``, from 03:45:46 to 04:08:05 UTC
+on 2026-12-25 (22 minutes), and ended with ``ci: every step passed or is
+listed in signoff/pending`` and exit 0.
