@@ -342,5 +342,8 @@ Records:
   checks; every configuration SIGNOFF PASS with the record's figures.
 - ``ci-f887cd4.rst``: the CI run from a clean checkout with the view
   checks, and the model tests' fix that it needed.
+- ``ci-d09d87c.rst``: a CI run stopped by a full disk, the run from a
+  clean checkout after the disk was cleared, and the free-space check
+  that ``.ci/run`` makes since.
 - ``signoff.csv``: the main figures of the whole sign-off runs, written by
   ``signoff run --record``.
