@@ -342,6 +342,8 @@ Records:
   checks; every configuration SIGNOFF PASS with the record's figures.
 - ``ci-f887cd4.rst``: the CI run from a clean checkout with the view
   checks, and the model tests' fix that it needed.
+- ``drc-top-draws.rst``: three more draws of the top's DRC windows
+  (``--seed 3`` to ``5``) on the routed DEF of the whole runs of record.
 - ``ci-d09d87c.rst``: a CI run stopped by a full disk, the run from a
   clean checkout after the disk was cleared, and the free-space check
   that ``.ci/run`` makes since.

@@ -109,4 +109,5 @@ database; the deck ran 258 rules on another 516 of the 2,580 windows),
 0 violations, and 555,429 markers in 15 rules that stock blocks break
 too, which sign-off does not judge. How many windows the two draws share
 was not counted, so the top's DRC has run on at least 516 and at most
-1,032 of its windows; the rest is not checked.
+1,032 of its windows; the rest is not checked. Three more draws on the
+same routed DEF are in ``runs/drc-top-draws.rst``.

@@ -74,7 +74,7 @@ power, IR drop) are estimates.
 | core clock 709 ps, top on the ECO'd hash | slack >= 0 | setup +11.9 ps, hold +0.7 ps (the top's figures unchanged) | met |
 | share of new or changed cells in the ECO | under 3% | 0.59% by the project's count (167 of 28,183 cells: 0 added, 55 removed, 112 changed), 0.22% by sign-off's | met |
 | flat timing, register to register, SS and FF, func and shift | slack >= 0 | before the ECO: setup +14.8 ps, hold +0.7 ps; between levels +18.1 and +7.8 ps. After: the same figures to 0.1 ps | met |
-| router and sign-off rule violations | none | 0 and 0 at every level (the top's DRC deck ran on 516 of 2,580 windows; a second draw, `--seed 2` in `signoff-bf7d8eb`, found 0 in another 516) | met |
+| router and sign-off rule violations | none | 0 and 0 at every level (the top's DRC deck ran on 516 of 2,580 windows; a second draw, `--seed 2` in `signoff-bf7d8eb`, and three more, `--seed 3` to `5` on the same routed DEF (`runs/drc-top-draws.rst`), found 0 in 516 windows each; the draws' overlap was not counted) | met |
 | port registers near the clock's mean arrival (top) | 35.5 ps | 32.4 ps at SS, 0 of 1,206 over | met |
 | clock slew at TT | 60 ps | top 52.3 ps, cluster 32.0, hash 32.6 | met |
 | slew limit | 0.32 ns | worst 0.285 ns (top, SS), 0 pins over at any level | met |
