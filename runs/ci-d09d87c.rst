@@ -42,3 +42,9 @@ system before it builds, and stops with ``ci: not enough free disk
 space for the build`` when less than 16 GB, twice the peak above, is
 free (``CI_MIN_FREE_GB`` sets another amount). It was seen to stop so,
 with exit 1, when asked for 100,000 GB.
+
+``.ci/run`` ran again in the same way on commit ``310c10b``, which adds
+the free-space check and records to ``d09d87c``, from 07:55:05 to
+08:13:06 UTC on 2026-12-25 (18 minutes). It printed ``ci: 87 GB free
+for build/, 16 GB needed`` and ended with ``ci: every step passed or is
+listed in signoff/pending`` and exit 0.
