@@ -12,6 +12,11 @@ against flat timing added the row L5.
 Checks of the core reset's drain, of when an insert is seen and of the
 reset synchronizer's netlist added the rows D1 to D5.
 
+The clock gating of the clusters' SRAMs and register files in release 1.1
+was reviewed before its RTL was written, by a reviewer who had only the
+requirements, the plan and the proposed change. That review added the rows
+G1 to G8. The fix column says where a finding was taken in part.
+
 Top bench runs are named by their ``+test`` and ``+case`` arguments in
 ``designs/rce_top.json``, hash bench runs by their ``+test`` argument in
 ``designs/rce_hash.json``. The Murphi models are ``model/probe_fill.m``
@@ -316,3 +321,74 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - frame start check in the partition link check (36 edges in every
        one of 178 frame starts, each frame's probes judged against the
        inserts taken before its start write)
+   * - G1
+     - The proposed ICGx1 drives a macro's 25 fF clock pin with a 378 ps
+       transition at SS, over the 320 ps limit and the macro's 227 ps.
+     - high
+     - After the tree, the flow sizes every macro gate to ICGx4
+       (``MACRO_GATE_CELL``), 78 ps at SS.
+     - cluster sign-off ``electrical``; ``scripts/macro_gate_timing.tcl``
+       (worst macro clock slew 78.2 ps at SS, 35.0 ps at FF)
+   * - G2
+     - With ICGx1 the macro clock arrives about 110 ps later than today's
+       leaf-buffer copy gives it, and every read path from a macro loses
+       that much at SS.
+     - high
+     - As G1.
+     - cluster sign-off ``slack`` at SS in both modes
+   * - G3
+     - With ICGx1 every macro input pin needs about 39 ps more hold at FF,
+       about 1,700 more hold buffers a cluster.
+     - medium
+     - As G1.
+     - cluster sign-off ``slack`` at FF in both modes;
+       ``scripts/macro_gate_timing.tcl`` (worst macro input hold at FF)
+   * - G4
+     - The gate latches its enable a leaf-buffer delay before the
+       registers' clock edge and needs 71 ps of setup at SS, so an enable
+       has about 430 ps, 100 ps less than at the macro's pin. A register
+       stage cannot be moved ahead of ``advance``, the pipeline's stall
+       decode.
+     - medium
+     - The plan states the budget. The enables stay exact, because they
+       meet it. Were one to miss, the gate would take ``valid0_q`` alone
+       and the macro keep its own enable.
+     - cluster sign-off ``slack`` at SS; ``scripts/macro_gate_timing.tcl``
+       (worst enable setup at SS +110.7 ps, hold at FF +62.2 ps)
+   * - G5
+     - Placement timing uses ideal clocks and the gates' placed positions,
+       so it shows the enables and the read paths better than they are.
+     - medium
+     - Taken in part: the plan says so, and the post-tree repair and the
+       routed layout see the real clocks and positions. The gates are not
+       fixed beside the macros before placement, and no latencies are
+       modelled before the tree.
+     - ``scripts/macro_gate_timing.tcl`` on the routed cluster
+   * - G6
+     - With the gate and the macro sharing one enable, each makes the
+       other redundant, and a mutant that ties either high survives every
+       test.
+     - medium
+     - The macro's own enable pins are tied high, so the gate is the
+       port's only enable, and a gate held open writes a register file or
+       reads a bank in cycles that must not. No assertion on macro clock
+       edges was added, because the testbench is locked for release 1.1.
+     - cluster and top sign-off ``mutants``
+   * - G7
+     - The macro gates are closed in reset, against the plan's rule that
+       every gate is open while its domain is in reset (R8).
+     - low
+     - The plan states the exception. The macros keep no reset state, and
+       a closed gate leaves a macro as a low enable did.
+     - top ``reset_core``, ``reset_fabric``, ``reset_both`` and
+       ``reset_sweep`` on RTL and netlists in sign-off's ``bench`` and
+       ``gatesim``; four-state reset (``make reset-x``, RTL and layout)
+   * - G8
+     - No fault was found. In scan shift and capture ``test_mode`` opens
+       every macro gate, so the macros are clocked in every cycle as in
+       release 1.0, and the gates' latches are on no chain.
+     - none
+     - None needed.
+     - scan shift through every chain on the routed netlists
+       (``make scan-shift``); sign-off timing in the shift mode at SS and
+       FF

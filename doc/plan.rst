@@ -520,8 +520,9 @@ that arrives during a fabric reset is absorbed, and its events set no
 sticky bit. The core's own copy of the configuration clears with the core
 reset and is sent again when the reset ends.
 
-The clock gates of the held data are the one exception to the rule that a
-gate is open while its domain is in reset. The gates of the configuration
+The clock gates of the held data are an exception to the rule that a gate
+is open while its domain is in reset (the clusters' macro gates, under
+Clocks, are the other). The gates of the configuration
 registers, of the fabric side's status copy and of the core's status
 snapshot open for a load or for their own clear, which is asserted only
 when both resets are. An open gate during a reset of one domain alone would
@@ -858,6 +859,64 @@ with at most 24 sinks within 40 um a leaf, for the 60 ps limit at TT.
 partition's clock pin and of the registers inside it (the pin plus the
 latency of its timing view), and the spread of the port registers, which
 the port budgets need within 35.5 ps of the mean (5% of the period).
+
+Each SRAM of a cluster's block caches and each port of its ray-state
+register files is clocked through a clock gate of its own, so that a macro
+sees a clock edge only in a cycle that accesses it. The gate's enable is
+the port's access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro port
+     - gate enable
+     - gates in a cluster
+   * - block cache bank (``g_bank[b].u_gate``)
+     - ``bank_enable[b]``, a fill beat or a read of the bank
+     - 8
+   * - register file read clock (``u_read_gate``)
+     - ``valid0_q && advance``
+     - 6
+   * - register file write clock (``u_write_gate``)
+     - the file's write enable
+     - 6
+
+The macro's own enable pins (``ce_in``, ``ren_in``, ``wen_in``) are tied
+high, so the gate is the port's only enable. ``test_mode`` opens every
+gate, so in scan shift and capture the macros are clocked in every cycle,
+as in release 1.0. The hash's banks are not gated, since its sustained run
+accesses every bank nearly every cycle.
+
+The macros' timing views charge 1.345 pJ at each edge of a clock pin,
+3.79 mW for a pin that is clocked in every cycle. On the workload a bank is
+accessed in 77% to 80% of the cycles, a register file is read in 71%, and
+the first two files of a pipeline are written in 1.4% of the cycles and the
+third in 66%, so the gates take about 30 mW from each cluster
+(``runs/power-baseline.rst``).
+
+Before the tree is built, the flow takes each macro gate's clock pin off
+its net. After the tree, the gate is connected to the input of the leaf
+buffer that clocks the nearest register, placed 1.5 um beside the macro's
+clock pin and sized to ICGx4, which drives the 25 fF macro pin with 78 ps
+of slew at SS (an ICGx1 would give about 380 ps). The macro is then clocked
+one gate delay after the leaf input, as the registers are one leaf-buffer
+delay after it.
+
+The gate latches its enable while its clock is low. Its clock arrives one
+leaf-buffer delay ahead of the registers' clock, and at SS the enable must
+settle about 71 ps (the gate's setup) before that edge, so a register-
+launched enable has roughly 430 ps for its logic and wire, about 100 ps less
+than the same signal had at the macro's enable pin. The enables are two to
+three gates after registers, and in the routed cluster the worst of them
+meets setup at SS with 110.7 ps to spare and hold at FF with 62.2 ps
+(``scripts/macro_gate_timing.tcl``). Note that the placement-stage timing
+sees ideal clocks and the gates at their placed positions, so it gives the
+enables more slack than they have. The post-tree repair and the routed
+layout see the real figures.
+
+The macro gates are the second exception to the rule that a gate is open
+while its domain is in reset. The macros keep no reset state, and a closed
+gate leaves a macro as unchanged as a low enable did.
 
 A partition's abstract keeps the real shapes within 1 um of its edge. The
 partition's own wire that continues an edge pin is part of the pin, and
