@@ -2,12 +2,13 @@
 
 # Hang each SRAM on the register tree. It gets a buffer of its own, a copy
 # of its nearest flop's leaf buffer driven from the same net, so that it is
-# clocked with that leaf and adds no load to it. Where the flop hangs
-# straight on a clock gate, the SRAM joins that net.
+# clocked with that leaf and adds no load to it. A gated SRAM's clock gate
+# takes the place of that copy. Where the flop hangs straight on a clock
+# gate, the SRAM or its gate joins that net.
 set block [ord::get_db_block]
 set index 0
 foreach entry $::macro_clocks {
-  lassign $entry inst_name pin_name net_name registers
+  lassign $entry inst_name pin_name net_name registers gate_name
   set inst [$block findInst $inst_name]
   set macro_pin [$inst findITerm $pin_name]
   set pin_box [$macro_pin getBBox]
@@ -33,18 +34,31 @@ foreach entry $::macro_clocks {
       set leaf_driver [$iterm getInst]
     }
   }
+  if {$gate_name ne ""} {
+    set macro_pin [[$block findInst $gate_name] findITerm CLK]
+  }
   if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
     $macro_pin connect $leaf
     continue
   }
 
-  # Copy the leaf buffer beside the SRAM's clock pin, on the side away from the SRAM
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_macro_$index"]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $macro_pin connect $net
+  # Put a gated macro's clock gate in place of the leaf buffer's copy
+  if {$gate_name ne ""} {
+    set buffer [$block findInst $gate_name]
+    if {[info exists ::env(MACRO_GATE_CELL)]} {
+      $buffer swapMaster [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+    }
+    $macro_pin connect [[$leaf_driver findITerm A] getNet]
+  } else {
+
+    # Copy the leaf buffer beside the SRAM's clock pin, on the side away from the SRAM
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $macro_pin connect $net
+  }
   set macro_box [$inst getBBox]
   if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
     set x [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.5]}]

@@ -183,10 +183,21 @@ module rce_block_cache
     end
   end
 
+  // Each bank is clocked only in the cycles that access it, and its own
+  // enable is tied high, so the gate is the bank's one enable.
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic bank_clk;
+
+    rce_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_enable[b]),
+      .test_mode (test_mode),
+      .gated_clk (bank_clk)
+    );
+
     rce_sram_256x128 u_bank (
-      .clk        (clk),
-      .enable     (bank_enable[b]),
+      .clk        (bank_clk),
+      .enable     (1'b1),
       .write      (bank_write[b]),
       .address    (bank_address[b]),
       .write_data (bank_write_data[b]),

@@ -317,6 +317,7 @@ module rce_march
   // ray state in three register files
   rce_rf_32x46 u_state0 (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (valid0_q && advance),
     .read_address  (slot0_q),
     .read_data     (rf_data[0]),
@@ -327,6 +328,7 @@ module rce_march
 
   rce_rf_32x46 u_state1 (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (valid0_q && advance),
     .read_address  (slot0_q),
     .read_data     (rf_data[1]),
@@ -337,6 +339,7 @@ module rce_march
 
   rce_rf_32x46 u_state2 (
     .clk           (clk),
+    .test_mode     (test_mode),
     .read_enable   (valid0_q && advance),
     .read_address  (slot0_q),
     .read_data     (rf_data[2]),

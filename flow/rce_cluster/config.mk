@@ -30,3 +30,7 @@ export PORT_HOLD_PORTS = core_rst_n ray_*
 # The scan enable and test mode trees gained 4% of slew from placement to
 # the routed layout, past the 15% headroom that the other levels keep
 export SLEW_MARGIN = 30
+
+# Each SRAM and register-file clock pin is driven by a clock gate of its
+# own, sized after the clock tree for the macro pin's load
+export MACRO_GATE_CELL = ICGx4_ASAP7_75t_R
