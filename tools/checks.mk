@@ -27,18 +27,19 @@ layout_netlist = $(if $(NETLIST_DIR),$(NETLIST_DIR)/$(1).v,$(CHECKS_DIR)/netlist
 .PHONY: reset-x scan-shift slvt FORCE
 
 # Copy the kit's RVT models once for each Vt. The UDPs are kept once, the
-# kit's ICGx1 gives way to the bench model with its latch, and every flop
-# output gets 20 ps, so that a clock that reaches one flop through more
-# zero-delay gates than its neighbour cannot race the data.
-$(CELL_MODELS): $(STDCELL_FILES)
+# kit's ICGx1 and ICGx4 give way to the bench model with its latch, and
+# every flop output gets 20 ps, so that a clock that reaches one flop
+# through more zero-delay gates than its neighbour cannot race the data.
+$(CELL_MODELS): $(STDCELL_FILES) tb/models/ICGx1_ASAP7_75t_R.v
 	@mkdir -p $(@D)
 	@echo "== cell models for R, L and SL in $@"
 	@rm -f $@.part
 	@for vt in R L SL; do for file in $(STDCELL_FILES); do \
-	  awk -v vt=$$vt '/^primitive /{skip = (vt != "R")} /^module ICGx1_ASAP7_75t_R /{skip = (vt == "R")} \
+	  awk -v vt=$$vt '/^primitive /{skip = (vt != "R")} /^module ICGx[14]_ASAP7_75t_R /{skip = (vt == "R")} \
 	    {if (!skip) print} /^endprimitive/{skip = 0} /^endmodule/{skip = 0}' $$file \
 	  | sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g; s/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.02 (\2, \3);/" >> $@.part; \
 	done; done
+	@sed 's/ICGx1_ASAP7_75t_R/ICGx4_ASAP7_75t_R/' tb/models/ICGx1_ASAP7_75t_R.v >> $@.part
 	@mv $@.part $@
 
 # Netlist of a level's latest layout: the final netlist, or one written
