@@ -898,9 +898,12 @@ Before the tree is built, the flow takes each macro gate's clock pin off
 its net. After the tree, the gate is connected to the input of the leaf
 buffer that clocks the nearest register, placed 1.5 um beside the macro's
 clock pin and sized to ICGx4, which drives the 25 fF macro pin with 78 ps
-of slew at SS (an ICGx1 would give about 380 ps). The macro is then clocked
-one gate delay after the leaf input, as the registers are one leaf-buffer
-delay after it.
+of slew at SS (an ICGx1 would give about 380 ps). The gate's delay is about
+twice a leaf buffer's, so the flow then moves each gate up the tree, one
+buffer at a time, while its macro is clocked more than 10 ps after its
+nearest register. A macro clocked late needs hold buffers on all of its
+inputs, and it raises the latency that the cluster's timing view gives the
+top, whose tree balances the partitions' clock pins against that latency.
 
 The gate latches its enable while its clock is low. Its clock arrives one
 leaf-buffer delay ahead of the registers' clock, and at SS the enable must

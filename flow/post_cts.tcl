@@ -7,6 +7,7 @@
 # gate, the SRAM or its gate joins that net.
 set block [ord::get_db_block]
 set index 0
+set gated {}
 foreach entry $::macro_clocks {
   lassign $entry inst_name pin_name net_name registers gate_name
   set inst [$block findInst $inst_name]
@@ -18,6 +19,7 @@ foreach entry $::macro_clocks {
   # Find the nearest flop and its leaf
   set leaf [$block findNet $net_name]
   set best ""
+  set nearest ""
   foreach register $registers {
     lassign $register register_name register_pin
     set register_inst [$block findInst $register_name]
@@ -26,6 +28,7 @@ foreach entry $::macro_clocks {
     if {$best eq "" || $distance < $best} {
       set best $distance
       set leaf [[$register_inst findITerm $register_pin] getNet]
+      set nearest [$register_inst findITerm $register_pin]
     }
   }
   set leaf_driver ""
@@ -49,6 +52,9 @@ foreach entry $::macro_clocks {
       $buffer swapMaster [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
     }
     $macro_pin connect [[$leaf_driver findITerm A] getNet]
+    if {$nearest ne ""} {
+      lappend gated [list $gate_name [[$inst findITerm $pin_name] getName /] [$nearest getName /]]
+    }
   } else {
 
     # Copy the leaf buffer beside the SRAM's clock pin, on the side away from the SRAM
@@ -77,6 +83,54 @@ puts "post_cts: $index of [llength $::macro_clocks] macro clock pins hung on buf
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
+
+# Move each macro gate up the tree, one buffer at a time, while its macro
+# is clocked more than MACRO_GATE_MAX_LATE ps after its nearest register.
+# The gate's delay exceeds a leaf buffer's, and a macro clocked late costs
+# hold buffers on all its inputs and raises the latency that the level's
+# timing view gives the level above.
+set moves 0
+for {set pass 0} {$pass < 3 && [llength $gated]} {incr pass} {
+  set moved 0
+  foreach entry $gated {
+    lassign $entry gate_name macro_pin_name register_pin_name
+    set late [expr {[get_property [get_pins $macro_pin_name] arrival_max_rise]
+                    - [get_property [get_pins $register_pin_name] arrival_max_rise]}]
+    if {$late <= $::env(MACRO_GATE_MAX_LATE)} {
+      continue
+    }
+    set clock_pin [[$block findInst $gate_name] findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  incr moves $moved
+  estimate_parasitics -placement
+}
+if {[llength $gated]} {
+  set worst_late -1e9
+  foreach entry $gated {
+    lassign $entry gate_name macro_pin_name register_pin_name
+    set late [expr {[get_property [get_pins $macro_pin_name] arrival_max_rise]
+                    - [get_property [get_pins $register_pin_name] arrival_max_rise]}]
+    set worst_late [expr {max($worst_late, $late)}]
+  }
+  puts [format "post_cts: %d macro gates, %d moves up the tree, latest macro %.1f ps after its nearest register" \
+    [llength $gated] $moves $worst_late]
+}
 
 repair_timing_helper
 

@@ -32,5 +32,8 @@ export PORT_HOLD_PORTS = core_rst_n ray_*
 export SLEW_MARGIN = 30
 
 # Each SRAM and register-file clock pin is driven by a clock gate of its
-# own, sized after the clock tree for the macro pin's load
+# own, sized after the clock tree for the macro pin's load and hung high
+# enough in the tree that its macro is clocked at most 10 ps after its
+# nearest register
 export MACRO_GATE_CELL = ICGx4_ASAP7_75t_R
+export MACRO_GATE_MAX_LATE = 10
