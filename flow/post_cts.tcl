@@ -209,7 +209,8 @@ if {[info exists ::env(REPAIR_TEST_NETS)] && $::env(REPAIR_TEST_NETS)} {
 # constraints
 read_sdc $::env(LEVEL_SHIFT_SDC)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set shift_hold_margin [expr {[info exists ::env(SHIFT_HOLD_SLACK_MARGIN)] ? $::env(SHIFT_HOLD_SLACK_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -hold -hold_margin $shift_hold_margin
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 

@@ -21,11 +21,21 @@ export CORE_AREA = 0 0 207.954 165.24
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 
-# Repair the scan enable and test mode trees after the clock tree
+# Repair the scan enable and test mode trees after the clock tree, with
+# wires cut at 50 um. The macro gates beside the SRAMs and register files
+# put test_mode pins at the macros' edges, which reached 0.415 ns of slew.
 export REPAIR_TEST_NETS = 1
+export TEST_NET_MAX_WIRE_LENGTH = 50
 
-# Inputs whose first registers get hold buffers of their own for shift
-export PORT_HOLD_PORTS = core_rst_n ray_*
+# Repair hold in shift with 5 ps more margin than in func. In shift the
+# inputs have no delay, and routing took 15 ps from a configuration input
+# whose register is clocked 31 ps after the mean.
+export SHIFT_HOLD_SLACK_MARGIN = 20
+
+# Inputs whose first registers get hold buffers of their own for shift.
+# The probe responses missed hold in shift at FF by 4.3 ps once the macro
+# gates moved up the tree; their func setup keeps about 96 ps at SS.
+export PORT_HOLD_PORTS = core_rst_n ray_* probe_rsp_*
 
 # The scan enable and test mode trees gained 4% of slew from placement to
 # the routed layout, past the 15% headroom that the other levels keep
