@@ -855,6 +855,11 @@ that it clocks, so that its branch starts beside them, and each register
 of the configuration copy stands in the north-strip region of most of its
 loads. The tree builder aims its leaves at 50 ps of clock slew at SS,
 with at most 24 sinks within 40 um a leaf, for the 60 ps limit at TT.
+The configuration copy is cleared from eight registers of the core reset,
+each taking one eighth of the copy's bits, so that each stands beside its
+slice. A single register clearing the whole copy drove about 600 ps of
+buffered wire across the north strip, to registers clocked behind the
+copy's gate up to 75 ps ahead of it.
 ``scripts/clock_report.tcl`` gives the arrival of every region, of each
 partition's clock pin and of the registers inside it (the pin plus the
 latency of its timing view), and the spread of the port registers, which

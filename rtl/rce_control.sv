@@ -444,11 +444,24 @@ module rce_control
     .gated_clk (copy_clk)
   );
 
+  // Clear the copy from registers of the core reset of its own, each beside
+  // a slice of the copy. One register clearing the whole copy drove about
+  // 600 ps of wire across the north strip.
+  localparam int CLEAR_COPIES = 8;
+
+  logic [CLEAR_COPIES-1:0] copy_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    copy_reset_n <= {CLEAR_COPIES{core_rst_n}};
+  end
+
   always_ff @(posedge copy_clk) begin
-    if (!core_reset_n) begin
-      config_copy <= '0;
-    end else begin
-      config_copy <= config_held;
+    for (int b = 0; b < CONFIG_W; b++) begin
+      if (!copy_reset_n[b * CLEAR_COPIES / CONFIG_W]) begin
+        config_copy[b] <= 1'b0;
+      end else begin
+        config_copy[b] <= config_held[b];
+      end
     end
   end
 
