@@ -132,6 +132,159 @@ if {[llength $gated]} {
     [llength $gated] $moves $worst_late]
 }
 
+# Raise the clock gates of late port registers. A gate stands at a leaf of
+# the tree like a register, and its own branch then clocks its registers a
+# gate and a buffer later than their neighbours. Where the level sets
+# PORT_GATE_MAX_LATE, each gate with a port register clocked more than that
+# many ps after the mean of all the clock's registers, the mean that the
+# port window counts from, is moved up the tree, one buffer at a time.
+proc clock_gate_of {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+if {[info exists ::env(PORT_GATE_MAX_LATE)]} {
+  set inputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] eq "input" && ![string match *clk $name] && ![string match scan_* $name]} {
+      lappend inputs $port
+    }
+  }
+  set port_clock_pins {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict set port_clock_pins [[$inst findITerm CLK] getName /] [$inst findITerm CLK]
+    }
+  }
+
+  # Group the port registers by their clock, and by the gate that clocks them
+  set clock_of [dict create]
+  set gate_pins [dict create]
+  dict for {pin iterm} $port_clock_pins {
+    set clocks [get_property [get_pins $pin] clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    dict set clock_of $pin [get_full_name [lindex $clocks 0]]
+    set gate [clock_gate_of $iterm]
+    if {$gate ne ""} {
+      dict lappend gate_pins [$gate getName] $pin
+    }
+  }
+
+  # Every register of the level, by clock, for the mean arrival that the
+  # port window counts from
+  set register_clock [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set pin [[$inst findITerm CLK] getName /]
+    set clocks [get_property [get_pins $pin] clocks]
+    if {[llength $clocks] == 1} {
+      dict set register_clock $pin [get_full_name [lindex $clocks 0]]
+    }
+  }
+
+  set gate_moves 0
+  set previous [dict create]
+  set settled [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set totals [dict create]
+    set counts [dict create]
+    dict for {pin clock} $register_clock {
+      dict incr counts $clock
+      if {![dict exists $totals $clock]} {
+        dict set totals $clock 0.0
+      }
+      dict set totals $clock [expr {[dict get $totals $clock] + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set moved 0
+    dict for {gate_name pins} $gate_pins {
+      if {[dict exists $settled $gate_name]} {
+        continue
+      }
+      set clock [dict get $clock_of [lindex $pins 0]]
+      set mean [expr {[dict get $totals $clock] / [dict get $counts $clock]}]
+      set latest -1e9
+      foreach pin $pins {
+        set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+      }
+      if {$latest - $mean <= $::env(PORT_GATE_MAX_LATE)} {
+        continue
+      }
+      set clock_pin [[$block findInst $gate_name] findITerm CLK]
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+        continue
+      }
+      set upper [[$driver findITerm A] getNet]
+      dict set previous $gate_name [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      incr moved
+    }
+    if {$moved == 0} {
+      break
+    }
+    incr gate_moves $moved
+    estimate_parasitics -placement
+
+    # Take a move back where it put one of the gate's port registers more
+    # than PORT_GATE_MAX_EARLY ps ahead of the mean
+    set undone 0
+    dict for {gate_name net} $previous {
+      set pins [dict get $gate_pins $gate_name]
+      set clock [dict get $clock_of [lindex $pins 0]]
+      set mean [expr {[dict get $totals $clock] / [dict get $counts $clock]}]
+      set earliest 1e9
+      foreach pin $pins {
+        set earliest [expr {min($earliest, [get_property [get_pins $pin] arrival_max_rise])}]
+      }
+      if {$mean - $earliest > $::env(PORT_GATE_MAX_EARLY)} {
+        set clock_pin [[$block findInst $gate_name] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        dict set settled $gate_name 1
+        incr undone
+      }
+    }
+    set previous [dict create]
+    if {$undone} {
+      incr gate_moves [expr {-$undone}]
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "post_cts: %d port registers, %d behind %d gates, %d gate moves up the tree" \
+    [dict size $clock_of] [llength [concat {*}[dict values $gate_pins]]] [dict size $gate_pins] $gate_moves]
+}
+
 repair_timing_helper
 
 # Give each register right behind a scan input, or behind an input that

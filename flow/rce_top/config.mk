@@ -53,6 +53,15 @@ export ADDITIONAL_GDS = $(foreach p,$(PARTITIONS),$(PROJECT_ROOT)/build/$(p)/res
 # corner (runs/top-closure.rst)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -max_slew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 45
 
+# Port registers behind a clock gate are clocked a gate and a buffer after
+# their neighbours, and the fetch unit's AXI registers reached 50 ps past
+# the registers' mean at SS, over the 35.5 ps window. A gate is raised
+# while one of its port registers lies more than 25 ps after the mean, and
+# a raise is taken back where it puts one of them more than 25 ps ahead of
+# it (arrivals with the 5% late derate, as the flow times them).
+export PORT_GATE_MAX_LATE = 25
+export PORT_GATE_MAX_EARLY = 25
+
 # Routing: no repair at global route. Its wire estimates clocked the
 # writer's gated queues about 100 ps late and added 7,000 to 13,000 hold
 # buffers, which overflowed the north strip; routed and extracted, the
