@@ -283,6 +283,71 @@ if {[info exists ::env(PORT_GATE_MAX_LATE)]} {
   }
   puts [format "post_cts: %d port registers, %d behind %d gates, %d gate moves up the tree" \
     [dict size $clock_of] [llength [concat {*}[dict values $gate_pins]]] [dict size $gate_pins] $gate_moves]
+
+  # Delay each leaf with a port register more than PORT_LEAF_MAX_EARLY ps
+  # ahead of the mean, with a tree buffer ahead of all its loads, where no
+  # sink of the leaf lies more than PORT_LEAF_MAX_LATE ps after the mean. A
+  # leaf that also clocks a gate is left alone, since the gate's branch is
+  # later.
+  if {[info exists ::env(PORT_LEAF_MAX_EARLY)]} {
+    set totals [dict create]
+    set counts [dict create]
+    dict for {pin clock} $register_clock {
+      dict incr counts $clock
+      if {![dict exists $totals $clock]} {
+        dict set totals $clock 0.0
+      }
+      dict set totals $clock [expr {[dict get $totals $clock] + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set leaves [dict create]
+    dict for {pin clock} $clock_of {
+      dict set leaves [[[dict get $port_clock_pins $pin] getNet] getName] $clock
+    }
+    set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+    set delayed 0
+    set delayed_sinks 0
+    dict for {net_name clock} $leaves {
+      set mean [expr {[dict get $totals $clock] / [dict get $counts $clock]}]
+      set net [$block findNet $net_name]
+      set sinks {}
+      set latest -1e9
+      set earliest 1e9
+      set gated 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] || ![[[$iterm getInst] getMaster] isSequential]} {
+          set gated 1
+        }
+        set pin [$iterm getName /]
+        lappend sinks $pin
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        if {[dict exists $clock_of $pin]} {
+          set earliest [expr {min($earliest, $arrival)}]
+        }
+      }
+      if {$gated || [llength $sinks] == 0 || $earliest >= $mean - $::env(PORT_LEAF_MAX_EARLY)
+          || $latest > $mean + $::env(PORT_LEAF_MAX_LATE)} {
+        continue
+      }
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $sinks] -buffer_name port_delay -net_name port_delay
+      incr delayed
+      incr delayed_sinks [llength $sinks]
+    }
+    foreach inst [$block getInsts] {
+      if {[string match port_delay* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setSigType CLOCK
+          }
+        }
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "post_cts: %d early leaves of port registers delayed by a buffer each, %d sinks" $delayed $delayed_sinks]
+  }
 }
 
 repair_timing_helper
