@@ -855,6 +855,18 @@ that it clocks, so that its branch starts beside them, and each register
 of the configuration copy stands in the north-strip region of most of its
 loads. The tree builder aims its leaves at 50 ps of clock slew at SS,
 with at most 24 sinks within 40 um a leaf, for the 60 ps limit at TT.
+The port window counts from the mean arrival over all of a clock's
+registers. Port registers behind a clock gate are clocked a gate and a
+buffer after their neighbours, while the keyframe stages, the insert queue
+and the south strip's port registers lie ahead of the mean. After the tree
+the flow therefore raises a gate, one buffer at a time, while one of its
+port registers lies more than 25 ps after the mean, and takes the raise
+back where one lands more than 25 ps ahead. It then puts a tree buffer
+(about 25 ps) ahead of the loads of each leaf that has a port register
+more than 20 ps ahead of the mean and no sink more than 5 ps after it and
+no gate. These figures are the flow's, with placement wires and the 5%
+late derate.
+
 The configuration copy is cleared from eight registers of the core reset,
 each taking one eighth of the copy's bits, so that each stands beside its
 slice. A single register clearing the whole copy drove about 600 ps of
@@ -916,7 +928,7 @@ settle about 71 ps (the gate's setup) before that edge, so a register-
 launched enable has roughly 430 ps for its logic and wire, about 100 ps less
 than the same signal had at the macro's enable pin. The enables are two to
 three gates after registers, and in the routed cluster the worst of them
-meets setup at SS with 110.7 ps to spare and hold at FF with 62.2 ps
+meets setup at SS with 112.9 ps to spare and hold at FF with 102.9 ps
 (``scripts/macro_gate_timing.tcl``). Note that the placement-stage timing
 sees ideal clocks and the gates at their placed positions, so it gives the
 enables more slack than they have. The post-tree repair and the routed

@@ -64,9 +64,9 @@ export PORT_GATE_MAX_EARLY = 25
 
 # The keyframe input stage, the insert queue and the south strip's port
 # registers then lay up to 44.6 ps ahead of the mean at SS. A leaf with a
-# port register more than 25 ps ahead, and no sink more than 5 ps after
+# port register more than 20 ps ahead, and no sink more than 5 ps after
 # the mean, gets a tree buffer ahead of its loads (about 25 ps).
-export PORT_LEAF_MAX_EARLY = 25
+export PORT_LEAF_MAX_EARLY = 20
 export PORT_LEAF_MAX_LATE = 5
 
 # Routing: no repair at global route. Its wire estimates clocked the
