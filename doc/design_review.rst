@@ -328,7 +328,7 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - After the tree, the flow sizes every macro gate to ICGx4
        (``MACRO_GATE_CELL``), 78 ps at SS.
      - cluster sign-off ``electrical``; ``scripts/macro_gate_timing.tcl``
-       (worst macro clock slew 78.2 ps at SS, 35.0 ps at FF)
+       (worst macro clock slew 78.6 ps at SS, 35.3 ps at FF)
    * - G2
      - With ICGx1 the macro clock arrives about 110 ps later than today's
        leaf-buffer copy gives it, and every read path from a macro loses
@@ -342,7 +342,9 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - medium
      - As G1.
      - cluster sign-off ``slack`` at FF in both modes;
-       ``scripts/macro_gate_timing.tcl`` (worst macro input hold at FF)
+       ``scripts/macro_gate_timing.tcl`` (worst macro input hold at FF
+       +13.1 ps); the hold buffers of the cluster rose from 10,887 to
+       13,681 (``runs/macro-clock-gating.rst``)
    * - G4
      - The gate latches its enable a leaf-buffer delay before the
        registers' clock edge and needs 71 ps of setup at SS, so an enable
@@ -354,7 +356,7 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
        meet it. Were one to miss, the gate would take ``valid0_q`` alone
        and the macro keep its own enable.
      - cluster sign-off ``slack`` at SS; ``scripts/macro_gate_timing.tcl``
-       (worst enable setup at SS +110.7 ps, hold at FF +62.2 ps)
+       (worst enable setup at SS +112.9 ps, hold at FF +102.9 ps)
    * - G5
      - Placement timing uses ideal clocks and the gates' placed positions,
        so it shows the enables and the read paths better than they are.

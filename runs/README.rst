@@ -305,6 +305,28 @@ exists (every mode and corner, extracted).
      - 0 (router, sign-off routing and DRC; the top's DRC on 516 of 2,580
        windows)
      - as signoff-0125317
+   * - cluster-8107682
+     - 8107682
+     - rce_cluster, macro clock gates
+     - GDS, whole sign-off on the development build: every check but
+       ``record`` passes (100.55 mW against the recorded 131.15)
+     - +16.3
+     - 0
+     - +1.7
+     - 8 tracks on 8 edges, all with free tracks
+     - 0 (router, sign-off routing and DRC on 72 of 357 windows)
+     - 11,625 um2 of cells
+   * - top-9b0aa43
+     - 9b0aa43
+     - rce_top on the gated cluster
+     - GDS; sign-off ``--only`` slack, electrical, power (PASS); the
+       whole run is in ``runs/macro-clock-gating.rst``
+     - +12.99 (the flow's report)
+     - 0
+     - see the record
+     - 5,927 tracks on 5,745 edges, 340 edges short
+     - 0 (router)
+     - 1,047 tree cells, 4,618 hold buffers
 
 Records:
 
@@ -349,3 +371,8 @@ Records:
   that ``.ci/run`` makes since.
 - ``signoff.csv``: the main figures of the whole sign-off runs, written by
   ``signoff run --record``.
+- ``power-baseline.rst``: release 1.0's 622.3 mW split by level, kind of
+  cell and instance, with each macro port's access rate on the workload.
+- ``macro-clock-gating.rst``: the clusters' macro clock gates of release
+  1.1, their power before and after, and the closure of the cluster and
+  the top on them.

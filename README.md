@@ -18,8 +18,22 @@ running over the upper ones on M7, and the top's logic in the north and
 south strips. The routed partitions are in
 `doc/images/rce_hash_routed.png` and `doc/images/rce_cluster_routed.png`.
 
-**Status: release 1.0 (tag `v1.0`, commit `baacec6`) is signed off at
-every level.** One `make signoff` from a clean checkout of commit
+**Status: release 1.1, which recovers power at 1.41 GHz, is not signed
+off yet.** Its design change is in: every SRAM and register-file port of
+the clusters is clocked only in the cycles that access it
+(`runs/power-baseline.rst`, `runs/macro-clock-gating.rst`). The cluster's
+whole sign-off run passes every check but the record, which compares with
+release 1.0's figures: 100.55 mW against 131.15. The top on the new
+cluster views (commit `9b0aa43`) passes sign-off's slack, electrical,
+clocks and power groups run with `--only`: 500.02 mW, 0.636 mW per step
+per 1,000 cycles, the march rate still 786, under both goals of 560 mW
+and 0.7125. No `make signoff` from a clean checkout has been made on this
+design yet, so there is no record and no release run, and the top on the
+ECO'd hash has been judged only in part. See *Changes since release 1.0*
+below.
+
+**Release 1.0 (tag `v1.0`, commit `baacec6`) is signed off at every
+level.** One `make signoff` from a clean checkout of commit
 `0125317` (run `signoff-0125317`, `runs/signoff-0125317.rst`) built every
 level and the ECO from an empty build folder and gave SIGNOFF PASS in the
 whole sign-off runs of rce_hash, rce_cluster, rce_top, the ECO'd hash
@@ -81,6 +95,8 @@ power, IR drop) are estimates.
 | static IR drop, partitions | 0.75% | hash 0.31%, cluster 0.63% | met (estimates) |
 | static IR drop, top | 2.25% | VDD 0.93%, VSS 1.17% | met (estimate) |
 | power at TT on the workload | none | 622.3 mW for the top with its partitions | estimate |
+| power at TT on the workload, release 1.1 | at most 560 mW (10% below 622.3) | 500.02 mW (sign-off `--only power` on the layouts of commit `9b0aa43`, run `top-9b0aa43`; clusters 4 x 100.55 mW, hash 65.3 mW) | met in that run (estimate), not signed off |
+| energy per march step, release 1.1 | power_mw / bench_steps_per_kcycle at most 0.7125 (release 1.0: 0.792) | 0.636 (500.02 mW at 786 steps per 1,000 cycles, same run) | met in that run (estimate), not signed off |
 | cells | about 330,000 | 294,126 synthesized (4 x 57,432 + 17,049 + 47,349); 391,795 placed with scan, tree, repair and taps | PIPES = 2 |
 | SRAMs | 64 | 64 | met |
 | starting utilization, clusters and hash | 62%, 63% | 63.2% and 63.0% at the floorplan | met |
@@ -93,6 +109,32 @@ power, IR drop) are estimates.
 | mutants caught | 85% of 30, 70% of 20 control | hash 90/90%, cluster 86.7/85%, top 90/95% | met |
 | coverage | 90% of lines and branches | lines 100%, branches 99.6 to 100% at every level | met |
 | scan | chains of at most 1,000 flops, shift through every chain | 8, 20 and 104 chains; shift passes on the routed netlists, before and after the ECO | met |
+
+## Changes since release 1.0
+
+- The interface states that a probe sees an insert by edge n + 40 (n + 36
+  in `v1.0`), with the RTL unchanged (`doc/design_review.rst`, D3).
+- `make signoff` also checks the partitions' timing views corner by
+  corner and against flat timing; `.ci/run` checks the build folder's free
+  space first.
+- The locked limits of the top add the goals of release 1.1 (power at most
+  560 mW, power per march rate at most 0.7125), and the testbench and the
+  workload's case are locked.
+- Clock gates for the clusters' SRAMs and register-file ports, enabled by
+  each port's access, with the macros' own enables tied high
+  (`rtl/rce_block_cache.sv`, `rtl/rce_rf_32x46.sv`, `rtl/rce_march.sv`).
+  The flow hangs each gate in place of the leaf buffer's copy that clocked
+  the macro, sizes it to ICGx4 and raises it until its macro is clocked
+  within 10 ps of its nearest register (`flow/pre_cts.tcl`,
+  `flow/post_cts.tcl`). The plan's review rows are G1 to G8.
+- The cluster's flow gives its probe-response inputs port hold buffers,
+  cuts its test nets at 50 um and repairs shift hold with 20 ps of margin.
+- The top's configuration copy is cleared from eight registers of the
+  core reset (`rtl/rce_control.sv`), and the top's flow raises the gates
+  of late port registers and delays early leaves of port registers after
+  the tree (`doc/plan.rst`, Clocks).
+- The stage check of CI times register-to-register paths with propagated
+  clocks on the extracted wires once the tree is built.
 
 ## Using the repository
 
