@@ -376,3 +376,4 @@ Records:
 - ``macro-clock-gating.rst``: the clusters' macro clock gates of release
   1.1, their power before and after, and the closure of the cluster and
   the top on them.
+- ``ci-5dc12bb.rst``: CI from a clean clone on release 1.1's design.

@@ -167,6 +167,12 @@ That is 122.3 mW (19.7%) below release 1.0's 622.3 mW, and 0.636 against
 The march rate stays 786 steps per 1,000 cycles. The setup margin at SS
 (+5.9 ps) is thinner than release 1.0's (+11.9 ps).
 
+The top on the ECO'd hash (``rce_top_eco``, the same top layout with the
+ECO'd hash's views and GDS) passes the same groups with the same timing
+figures (setup +5.9 ps, hold +3.0 ps). Its power group counted the ECO'd
+hash at its Liberty power only (434.72 mW), because no whole run of the
+ECO'd hash had judged that GDS in this build.
+
 The first mean was the wrong one: sign-off counts the window from the mean
 over all the clock's registers, which the writer's late queues hold about
 27 ps above the port registers' own mean. Raising every late gate widened
