@@ -167,6 +167,17 @@ That is 122.3 mW (19.7%) below release 1.0's 622.3 mW, and 0.636 against
 The march rate stays 786 steps per 1,000 cycles. The setup margin at SS
 (+5.9 ps) is thinner than release 1.0's (+11.9 ps).
 
+A whole sign-off run of the top on the layout of commit ``9b0aa43`` (with
+``-j 4``, on the development build) was stopped unfinished after 84
+minutes, at the session's end, while its DRC deck was at about window 108
+of 516 and its mutants had not reported. Every group that had reported
+passed: lock, size, structure, placement, design, crossings, equiv, grid,
+parasitics, electrical, slack, corners, bench, rtl, power, coverage,
+macros, clocks, constrained, exceptions, sdc, ir, lvs, gatesim and
+routing. Not reported: drc, mutants, levels, goals and record (the last
+would fail until a run with ``--record``, since the figures differ from
+release 1.0's).
+
 The top on the ECO'd hash (``rce_top_eco``, the same top layout with the
 ECO'd hash's views and GDS) passes the same groups with the same timing
 figures (setup +5.9 ps, hold +3.0 ps). Its power group counted the ECO'd

@@ -27,9 +27,12 @@ release 1.0's figures: 100.55 mW against 131.15. The top on the new
 cluster views (commit `9b0aa43`) passes sign-off's slack, electrical,
 clocks and power groups run with `--only`: 500.02 mW, 0.636 mW per step
 per 1,000 cycles, the march rate still 786, under both goals of 560 mW
-and 0.7125. No `make signoff` from a clean checkout has been made on this
-design yet, so there is no record and no release run, and the top on the
-ECO'd hash has been judged only in part. See *Changes since release 1.0*
+and 0.7125. A whole run of the top was stopped unfinished with every
+group that had reported passing (DRC and mutants had not), and CI passes
+from a clean clone (`runs/ci-5dc12bb.rst`). No `make signoff` from a
+clean checkout has been made on this design yet, so there is no record,
+no release run and no tag `v1.1`, and the top on the ECO'd hash has been
+judged only in part. See *Changes since release 1.0*
 below.
 
 **Release 1.0 (tag `v1.0`, commit `baacec6`) is signed off at every
