@@ -234,15 +234,19 @@ inserts and drops none.
    * - ``insert_valid``
      - in
      - 1
-     - An insert is offered.
+     - An insert is offered. ``insert_valid`` may fall, and
+       ``insert_data`` change, while ``insert_ready`` is low. Only an edge
+       on which both are high takes an insert.
    * - ``insert_ready``
      - out
      - 1
      - The top takes an insert on this edge if ``insert_valid`` is high.
-       A register. Low from the first cycle of the drain through the
-       internal reset of the core and the bucket clear that follows, in the
+       A register. Sampled low from edge 4 of a core reset alone (edge 1
+       samples ``core_rst_n`` low) through the internal reset of the core
+       and the bucket clear that follows, in the
        cycle after each cycle in which the hash's own ready is low, and
-       while the top's queue has no room for one more.
+       while the top's queue has no room for one more. An insert taken on
+       edge 3 is lost with the bucket clear.
    * - ``insert_data``
      - in
      - 64
@@ -400,9 +404,9 @@ Register interface (AHB-Lite)
        which the read data is gathered into registers. Low in the data
        phase of a write to CTRL or to a configuration register while a
        configuration transfer to the core is in flight. A transfer starts
-       with a start or when a core reset ends, and such a write then takes
-       2 to 4 wait states. High otherwise, so other writes have no wait
-       state.
+       with a start or when a core reset ends, and such a write waits
+       until the transfer ends, at most 4 wait states. High otherwise, so
+       other writes have no wait state.
    * - ``ahb_hresp``
      - out
      - 1
@@ -527,7 +531,8 @@ zeros above them.
      - RW
      - 0
      - Rotation element i, row major (ROT0 r00, ROT1 r01, ROT3 r10),
-       signed Q2.14.
+       signed Q2.14. Any value is taken. If R is not a rotation, inv_norm
+       still follows from a and b alone.
    * - 0x48
      - ORIGIN_X
      - [25:0]
@@ -609,6 +614,8 @@ zeros above them.
      - Window cycles of pipeline i since the last start, wraps.
 
 The throughput figure of pipeline i is PERF_STEPS i x 1000 / PERF_CYCLES i.
+A W1C write on the fabric edge that loads a snapshot setting the bit
+leaves it set.
 
 Configuration registers (FRAME_SIZE to TRUNC_VALUE) read back the last
 written value at once. Every start carries the whole configuration to the
@@ -619,8 +626,9 @@ keep their values through a reset of either domain alone. After a core
 reset alone the whole configuration is sent to the core again without a
 start.
 
-A start is accepted when STATUS.busy is clear. Otherwise it is ignored and
-changes no register. A start with width or height zero completes at once:
+A start is accepted when STATUS.busy is clear. Otherwise the start is
+ignored. The write still sets irq_enable. A start with width or height
+zero completes at once:
 frame_done is set and FRAMES_DONE counts it, with no AXI traffic. A start
 written while the core is in reset is lost. STATUS.busy then reads 1 until
 the core's first status transfer after its reset, and frame_done is not
@@ -630,7 +638,12 @@ STATUS.busy, STATUS.frame_done and the read-only counters are copies of
 core state that cross to the fabric clock in snapshots. A change in the
 core shows over AHB-Lite at most 8 fabric cycles (20 ns) later: a snapshot
 leaves at most 3 fabric and 4 core cycles after the one before, and
-reaches the registers 3 fabric cycles after it leaves. A synchronizer that
+reaches the registers 3 fabric cycles after it leaves. For frame_done,
+busy and FRAMES_DONE the change is on the fourth core edge after the edge
+that takes the frame's last write response, and PIXELS_DONE counts that
+response on the first. For insert_overflow and INSERT_DROPS it is the
+ninth core edge after the edge on which the top takes the dropped insert,
+when that insert waits for no grant. A synchronizer that
 resolves late adds one cycle of its clock. STATUS.frame_done is set and
 STATUS.busy cleared by the same snapshot, so busy never reads clear before
 frame_done is set for that frame. A core reset aborts the frame: after the
@@ -1007,12 +1020,15 @@ reset sequence and its lengths are in the specification, section
        edge 1. The drain of a core reset alone starts on edge 3, and from
        edge 4 on no new address is raised. A raised VALID stays until its
        READY. Every outstanding R beat and B response is taken and dropped.
-       In the internal reset every VALID and READY output is low. When both
+       In the internal reset every VALID and READY output is low, and each
+       is sampled low from the ninth core edge after the edge that takes
+       the drain's last R beat or B response. When both
        resets are asserted there is no drain.
    * - insert
-     - ``insert_ready`` is low from the first cycle of the drain until the
-       bucket clear after the reset is done. An insert taken before the
-       drain is lost with the clear, also one still in the top's queue.
+     - ``insert_ready`` is sampled low from edge 4, counted as above, until
+       the bucket clear after the reset is done. An insert taken before,
+       on edge 3 too, is lost with the clear, also one still in the top's
+       queue.
    * - rays, results, probes, fetches, fills
      - A fetch or result credit reaches a cluster on edge 4 at the latest,
        counted as above. The ray generator issues no ray after edge 5, and
@@ -1024,7 +1040,10 @@ reset sequence and its lengths are in the specification, section
        from zero.
    * - AHB-Lite
      - While the fabric reset is asserted, ``ahb_hreadyout`` is high and
-       transfers are ignored. The first transfer taken is the one whose
+       transfers are ignored. A transfer whose address phase is sampled
+       on one of the first two fabric edges that sample ``fabric_rst_n``
+       low may or may not take effect. The first transfer taken is the
+       one whose
        address phase is sampled on the third ``fabric_clk`` edge after
        ``fabric_rst_n`` is released. A core reset alone does not stop the
        bus and configuration writes are kept. When it ends, the
