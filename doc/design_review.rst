@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. Every finding below was accepted and
 the plan was changed. A second review of the specification added the rows
-S1 to S5, the first layout runs the rows L1 to L4, and the review of the
+S1 to S5, a sweep of starts at the end of a core reset the row S6, the
+first layout runs the rows L1 to L4, and the review of the
 late change the rows E1 and E2. The check of the partitions' timing views
 against flat timing added the row L5.
 
@@ -188,6 +189,16 @@ Top bench runs are named by their ``+test`` and ``+case`` arguments in
      - The whole held configuration is sent again after each core reset
        alone.
      - top ``reset_core``
+   * - S6
+     - A start written while the fabric side still sees the end of a core
+       reset reaches the core's receiver after it leaves reset, so the
+       start is taken, and the resend that follows it carries later
+       configuration writes into the frame.
+     - high
+     - The fabric side launches no transfer while it sees the core reset,
+       so such a start is ignored, and the interface gives the window in
+       which a start is taken.
+     - top ``reset_start``
    * - L1
      - With the hash's bank columns back to back in the middle, every bank
        read for a port on the far side crosses both columns on M6, and

@@ -630,9 +630,15 @@ A start is accepted when STATUS.busy is clear. Otherwise the start is
 ignored. The write still sets irq_enable. A start with width or height
 zero completes at once:
 frame_done is set and FRAMES_DONE counts it, with no AXI traffic. A start
-written while the core is in reset is lost. STATUS.busy then reads 1 until
-the core's first status transfer after its reset, and frame_done is not
-set.
+written while the core is in reset is lost, with no AXI traffic, and
+frame_done is not set. Count as edge q the core edge on which the AXI READY
+outputs rise at the end of the internal reset. A start is taken when the
+data phase of its write ends more than two fabric cycles after core edge
+q - 2 (3.58 ns after edge q), and lost when it ends earlier. A
+synchronizer that resolves late adds one fabric cycle. STATUS.busy reads
+0 for a lost start, except for one written before the fabric side sees
+the internal reset, for which it reads 1 until the core's first status
+transfer after the reset.
 
 STATUS.busy, STATUS.frame_done and the read-only counters are copies of
 core state that cross to the fabric clock in snapshots. A change in the

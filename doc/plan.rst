@@ -513,7 +513,7 @@ arrives. The fabric side loads the snapshot on the third fabric edge after
 the request toggle, so the snapshot has two fabric periods (5,000 ps). The
 constraints bound each crossing by these times less the setup
 uncertainty. The fabric side counts a start as busy until a snapshot taken after
-the start arrives, so a start that was lost in a core reset reads busy
+the start arrives, so a start that was sent into a core reset reads busy
 until the first snapshot after that reset.
 
 A sender's toggle and held data clear only while both resets are
@@ -521,7 +521,12 @@ asserted, and a receiver in reset follows its synchronizer without a
 load, so a reset of one domain alone never creates a transfer. A snapshot
 that arrives during a fabric reset is absorbed, and its events set no
 sticky bit. The core's own copy of the configuration clears with the core
-reset and is sent again when the reset ends.
+reset and is sent again when the reset ends. The fabric side launches no
+transfer while it sees the core reset, so a start written then is ignored,
+and the first transfer after the reset, a start or the resend, carries
+the whole held configuration. A start launched before the fabric side
+sees the reset is lost in the core, and one launched after the reset
+finds the core's receiver out of reset with no resend still to come.
 
 The clock gates of the held data are an exception to the rule that a gate
 is open while its domain is in reset (the clusters' macro gates, under
@@ -1185,6 +1190,12 @@ bench on the cluster (``workload``, ``cases`` with ``block_faces`` and
    * - top ``reset_sweep``
      - a reset of each domain in each core cycle of a configuration and a
        status transfer
+   * - top ``reset_start``
+     - a start in each fabric cycle around the end of a core reset alone of
+       3 and 27 core cycles, at two phases, each followed on the bus by
+       writes of FRAME_BASE and FRAME_SIZE: a taken start runs its frame at
+       the address and size it carried, a lost one makes no AXI traffic,
+       and each outcome agrees with the window of the interface
    * - top ``fill_sweep``
      - the first frame of ``lookup_race`` at read latencies of 4 to 15
        cycles, then a core reset alone with its pin first sampled low 2 to

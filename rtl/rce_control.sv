@@ -214,8 +214,12 @@ module rce_control
   logic start_request;
   logic launch;
 
+  // Nothing is launched while this side sees the core in reset, so a start
+  // written then is ignored. Launched then, a start could reach the core
+  // after its receiver left reset and be taken, with the resend of the held
+  // data still to follow it into the frame.
   assign start_request = write_now && ctrl_word && ahb_hwdata[0] && !status_busy;
-  assign launch = fabric_rst_n && !config_inflight && (start_request || (resend_pending && core_seen_n));
+  assign launch = fabric_rst_n && core_seen_n && !config_inflight && (start_request || resend_pending);
 
   always_ff @(posedge fabric_clk) begin
     if (fabric_clear) begin
