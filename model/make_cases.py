@@ -899,6 +899,36 @@ def case_x_corridor(eco):
     assert case.figures[-1]["cached"] == [16, 16]
     return case
 
+
+SHORT_RAY_DEPTHS = (1, 2, 3, 4, 5, 6, 8, 10, 11, 12, 16)
+
+
+def case_wall_depth(depth, eco):
+    case = Case(f"wall_depth_{depth}", f"a wall {depth} voxels ahead of the camera, rays of about {depth + 1} "
+                "one-voxel steps through a few blocks, for the march rate of short rays", eco)
+    clamp = 30000
+    wall = plane((0, 0, depth), (0, 0, -1))
+
+    # A narrow view along +z down the middle of block column (0, 0), with
+    # t_near zero, so every ray samples from its first step and ends one
+    # voxel past the wall. The field is left unclamped over the column, so
+    # no block between the camera and the wall is left out as free space.
+    config = base_config(**camera(64, 64, 400, 400), origin=(q8(3.5), q8(3.5), q8(0.25)),
+                         t_near=0, t_far=q8(depth + 20), trunc_step=q8(1), trunc_value=clamp)
+    column = [(x, y, z) for z in range(depth // 8 + 2) for y in (-1, 0, 1) for x in (-1, 0, 1)]
+    blocks = visible(config, wall, column, clamp)
+    case.allocate(wall, blocks, clamp)
+    case.check_register(ref.REG_INSERT_DROPS)
+    case.configure(config)
+    frame = case.run_frame()
+
+    # check that every ray samples to the wall
+    steps = [march.steps for march in frame.marches]
+    assert all(march.t_surface is not None and march.samples == march.steps for march in frame.marches)
+    print(f"  {len(blocks)} blocks, steps a ray {min(steps)} to {max(steps)}, mean {sum(steps) / len(steps):.2f}")
+    return case
+
+
 CASES = {
     "plane": case_plane,
     "oblique_thin_wall": case_oblique_thin_wall,
@@ -920,6 +950,8 @@ CASES = {
     "corner_partial": case_corner_partial,
     "x_corridor": case_x_corridor,
 }
+for depth in SHORT_RAY_DEPTHS:
+    CASES[f"wall_depth_{depth}"] = lambda eco, depth=depth: case_wall_depth(depth, eco)
 
 
 def main():
