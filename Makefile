@@ -70,7 +70,7 @@ ci-model:
 # Checks at the partitions' ports and the insert visibility benches, on
 # the RTL
 ci-links:
-	$(MAKE) --no-print-directory partition-links insert-bound insert-random SIM_DIR=$(CI_DIR)/links SIM_THREADS=2
+	$(MAKE) --no-print-directory partition-links insert-bound insert-random rate-short-rays SIM_DIR=$(CI_DIR)/links SIM_THREADS=2
 
 ci-signoff:
 	@for level in $(LEVELS); do \

@@ -1196,6 +1196,12 @@ bench on the cluster (``workload``, ``cases`` with ``block_faces`` and
        writes of FRAME_BASE and FRAME_SIZE: a taken start runs its frame at
        the address and size it carried, a lost one makes no AXI traffic,
        and each outcome agrees with the window of the interface
+   * - top ``rate``
+     - the cases ``wall_depth_1`` to ``wall_depth_16`` (a wall 1 to 16
+       voxels ahead, rays of 2 to 17 one-voxel steps), each frame twice,
+       and every pipeline's figure; with ``+rate_from_steps=12``
+       (``make rate-short-rays``, not in the sign-off run list) rays of 12
+       steps or more must meet 600
    * - top ``fill_sweep``
      - the first frame of ``lookup_race`` at read latencies of 4 to 15
        cycles, then a core reset alone with its pin first sampled low 2 to
@@ -1220,7 +1226,11 @@ cycles only: cycles in which the pipeline holds at least one ray and none
 of its rays waits for a block. In such a cycle every block that the
 pipeline samples or steps through is in its tag table, cached or known to
 be unallocated, so misses do not count against the figure. The target is
-N >= 600.
+N >= 600. With every block cached it holds for rays of 12 steps or more.
+Shorter rays end faster than the output writer and the refinement divider
+pass them and fall below it, a miss that ``signoff/pending`` lists with
+its figures. The ``rate`` run measures it on the cases ``wall_depth_1`` to
+``wall_depth_16``, whose rays take 2 to 17 steps.
 
 Late change
 -----------

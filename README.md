@@ -108,6 +108,7 @@ power, IR drop) are estimates.
 | SLVT share | at most 32% of cells | 10.21% of 391,795 cells on the routed netlists (10.21% after the ECO) | met |
 | probe round trip | at most 7 cycles | 7 (hash 5 port to port, bench test=latency) | met in simulation |
 | sustained march rate | at least 600 steps per 1,000 cycles | 786 (bench workload, sign-off's goal) | met in simulation |
+| sustained march rate, short rays with every block cached | at least 600 steps per 1,000 cycles | lowest pipeline 164 at 3 steps a ray, 587 at 11, 638 at 12, 887 at 17; met from 12 steps a ray (bench `rate` on the `wall_depth` cases, `make rate-short-rays`, commit `e225f20`) | missed below 12 steps a ray, listed in `signoff/pending` |
 | keyframe pass-through | exactly 2 cycles | 2 (bench, every run) | met in simulation |
 | mutants caught | 85% of 30, 70% of 20 control | hash 90/90%, cluster 86.7/85%, top 90/95% | met |
 | coverage | 90% of lines and branches | lines 100%, branches 99.6 to 100% at every level | met |
@@ -160,6 +161,7 @@ signs a level off.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f tools/sim.mk bench-top`, `bench-hash` | the testbenches |
 | `make reset-x`, `scan-shift`, `slvt` | the project's own checks |
+| `make rate-short-rays` | the march rate of short rays with every block cached, on the top bench |
 | `make partition-links`, `insert-bound`, `insert-random` | the checks at the partitions' ports around the top bench, and the insert visibility benches (`tests/README.rst`) |
 | `make picture` | the layout pictures |
 
