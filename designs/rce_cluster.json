@@ -82,10 +82,9 @@
       "+test=reset_core +case=plane +seed=7",
       "+test=reset_fabric +case=plane +seed=8",
       "+test=reset_both +case=plane +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_sweep +case=reset_tile +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_sweep,reset_start +case=reset_tile +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=cases +case=corner_pressure,unallocated_insert +dram=70,40,200,40 +seed=11",
-      "+test=fill_sweep +case=lookup_race +seed=12",
-      "+test=reset_start +case=reset_tile +seed=13"
+      "+test=fill_sweep +case=lookup_race +seed=12"
     ],
     "instance": "dut.u_cluster0"
   },

@@ -91,10 +91,9 @@
       "+test=reset_core +case=plane +seed=7 +case_dir=build/eco/src/tests/cases",
       "+test=reset_fabric +case=plane +seed=8 +case_dir=build/eco/src/tests/cases",
       "+test=reset_both +case=plane +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +case_dir=build/eco/src/tests/cases",
-      "+test=reset_sweep +case=reset_tile +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +case_dir=build/eco/src/tests/cases",
+      "+test=reset_sweep,reset_start +case=reset_tile +seed=10 +verilator+rand+reset+2 +verilator+seed+10 +case_dir=build/eco/src/tests/cases",
       "+test=cases +case=corner_pressure,unallocated_insert +dram=70,40,200,40 +seed=11 +case_dir=build/eco/src/tests/cases",
-      "+test=fill_sweep +case=lookup_race +seed=12 +case_dir=build/eco/src/tests/cases",
-      "+test=reset_start +case=reset_tile +seed=13 +case_dir=build/eco/src/tests/cases"
+      "+test=fill_sweep +case=lookup_race +seed=12 +case_dir=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
