@@ -93,3 +93,12 @@ export ROUTE_REPAIR_SLEW_MARGIN = 30
 # The last setup and slew misses that sign-off's extraction finds beyond
 # the repair's are mended by threshold swaps, which keep the routed wires
 # (flow/rce_top/last_violations.tcl)
+
+# Port registers that routing leaves outside the port window of sign-off's
+# clocks group (35.45 ps from the mean arrival of the clock's registers at
+# SS) take a tree buffer of another threshold on the routed layout, with
+# 4 ps of margin for the difference between the two extractions. The tree
+# step's estimates missed by up to 40 ps at the routed layout of commit
+# 05f4bb6 (keyframe and insert stages early, fetch read data late).
+export PORT_WINDOW = 35.45
+export PORT_WINDOW_MARGIN = 4
