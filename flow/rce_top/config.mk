@@ -96,9 +96,11 @@ export ROUTE_REPAIR_SLEW_MARGIN = 30
 
 # Port registers that routing leaves outside the port window of sign-off's
 # clocks group (35.45 ps from the mean arrival of the clock's registers at
-# SS) take a tree buffer of another threshold on the routed layout, with
-# 4 ps of margin for the difference between the two extractions. The tree
-# step's estimates missed by up to 40 ps at the routed layout of commit
-# 05f4bb6 (keyframe and insert stages early, fetch read data late).
+# SS) take a tree buffer of another threshold on the routed layout. The
+# tree step's estimates missed by up to 40 ps at the routed layout of
+# commit 05f4bb6 (keyframe and insert stages early, fetch read data late).
+# The margin covers the difference between this stage's arrivals and
+# sign-off's: with 4 ps the flow held every port register within 31.5 ps,
+# and sign-off found insert_spare_data[51] 37.5 ps early.
 export PORT_WINDOW = 35.45
-export PORT_WINDOW_MARGIN = 4
+export PORT_WINDOW_MARGIN = 8

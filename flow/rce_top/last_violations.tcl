@@ -5,9 +5,10 @@
 # the layout of run top-5 read +11.4 ps here and -6.4 ps in sign-off, and
 # its slews up to 20 ps lower.
 # The extraction takes the cut resistances of the platform's RC settings,
-# which the technology LEF leaves out. Without them the port registers'
-# clock arrivals read 3.5 to 16.7 ps earlier than in sign-off's extraction
-# of the same layout, too unequal for the port window below.
+# which the technology LEF leaves out, as sign-off's does. The port
+# registers' clock arrivals still read 3 to 17 ps earlier than in
+# sign-off's extraction, and -6 to +7.4 ps apart from it against their
+# own mean, which the port window's margin covers.
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
