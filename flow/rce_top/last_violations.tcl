@@ -58,11 +58,13 @@ if {[info exists ::env(PORT_WINDOW)]} {
   set window [expr {$::env(PORT_WINDOW) - $::env(PORT_WINDOW_MARGIN)}]
   set clock_name core_clk
 
-  # port registers, as the flow's tree step finds them
+  # Port registers, as the flow's tree step finds them, and the heads of
+  # the scan chains, which sign-off's window counts too: a chain head's
+  # scan input is timed from scan_in in the function mode as well.
   set inputs {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[get_property $port direction] eq "input" && ![string match *clk $name] && ![string match scan_* $name]} {
+    if {[get_property $port direction] eq "input" && ![string match *clk $name] && $name ne "scan_en"} {
       lappend inputs $port
     }
   }
