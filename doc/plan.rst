@@ -876,7 +876,13 @@ back where one lands more than 25 ps ahead. It then puts a tree buffer
 (about 25 ps) ahead of the loads of each leaf that has a port register
 more than 20 ps ahead of the mean and no sink more than 5 ps after it and
 no gate. These figures are the flow's, with placement wires and the 5%
-late derate.
+late derate. Routing moves the port registers by up to 30 ps against
+these estimates, so the last stage on the routed top swaps the threshold
+of the tree buffer that clocks a port register still more than 27.5 ps
+from the mean, on extracted wires and without derates: one step slower
+for an early register and one faster for a late one, climbing to the
+buffer above where no step is left. The 8 ps below the window cover the
+difference between the flow's extraction and sign-off's.
 
 The configuration copy is cleared from eight registers of the core reset,
 each taking one eighth of the copy's bits, so that each stands beside its
