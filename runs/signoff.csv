@@ -1,17 +1,17 @@
 name,figure,value
 rce_cluster,bench_steps_per_kcycle,786
-rce_cluster,cell_area_um2,11363.5
+rce_cluster,cell_area_um2,11625.1
 rce_cluster,core_area_um2,34362.3
 rce_cluster,die_area_um2,34362.3
 rce_cluster,excepted_endpoints,0
 rce_cluster,exceptions,4
-rce_cluster,hold_slack_ns,0.001639
+rce_cluster,hold_slack_ns,0.001692
 rce_cluster,period_ns,0.709
-rce_cluster,power_mw,131.145
-rce_cluster,setup_slack_ns,0.011228
-rce_cluster,synth_cells,57432
+rce_cluster,power_mw,100.547
+rce_cluster,setup_slack_ns,0.016338
+rce_cluster,synth_cells,57478
 rce_cluster,timed_endpoints,61686
-rce_cluster,wire_length_um,469865
+rce_cluster,wire_length_um,475555
 rce_hash,cell_area_um2,4041.08
 rce_hash,core_area_um2,22702.6
 rce_hash,die_area_um2,22702.6
