@@ -327,6 +327,32 @@ exists (every mode and corner, extracted).
      - 5,927 tracks on 5,745 edges, 340 edges short
      - 0 (router)
      - 1,047 tree cells, 4,618 hold buffers
+   * - top-05f4bb6
+     - 05f4bb6
+     - rce_top on the control mend
+     - GDS; sign-off ``--only`` slack, electrical, clocks: clocks FAIL,
+       199 of 1,206 port registers outside the window at SS
+     - +1.1 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - not read
+     - 0 (router)
+     - see ``reset-start.rst``
+   * - signoff-f31d215
+     - f31d215
+     - every level, development build from an empty build folder
+     - whole runs: rce_hash, rce_hash_eco PASS; rce_cluster PASS with
+       ``--record``; rce_top every reported group PASS, stopped in its
+       DRC, mutants and routing groups at the session's end; rce_top_eco
+       not run
+     - +29.6 (hash), +16.3 (cluster), +25.6 (ECO'd hash), top: slack
+       group PASS
+     - 0
+     - +6.8, +1.7, +5.6
+     - not read
+     - 0 (router); sign-off DRC of the hash, the ECO'd hash and the
+       cluster PASS
+     - 100.55 mW a cluster
 
 Records:
 
@@ -377,3 +403,6 @@ Records:
   1.1, their power before and after, and the closure of the cluster and
   the top on them.
 - ``ci-5dc12bb.rst``: CI from a clean clone on release 1.1's design.
+- ``reset-start.rst``: the mend of starts at the end of a core reset, its
+  test, the top laid out again with the routed port window stage, and
+  the whole runs of ``signoff-f31d215``.

@@ -18,22 +18,27 @@ running over the upper ones on M7, and the top's logic in the north and
 south strips. The routed partitions are in
 `doc/images/rce_hash_routed.png` and `doc/images/rce_cluster_routed.png`.
 
-**Status: release 1.1, which recovers power at 1.41 GHz, is not signed
-off yet.** Its design change is in: every SRAM and register-file port of
-the clusters is clocked only in the cycles that access it
-(`runs/power-baseline.rst`, `runs/macro-clock-gating.rst`). The cluster's
-whole sign-off run passes every check but the record, which compares with
-release 1.0's figures: 100.55 mW against 131.15. The top on the new
-cluster views (commit `9b0aa43`) passes sign-off's slack, electrical,
-clocks and power groups run with `--only`: 500.02 mW, 0.636 mW per step
-per 1,000 cycles, the march rate still 786, under both goals of 560 mW
-and 0.7125. A whole run of the top was stopped unfinished with every
-group that had reported passing (DRC and mutants had not), and CI passes
-from a clean clone (`runs/ci-5dc12bb.rst`). No `make signoff` from a
-clean checkout has been made on this design yet, so there is no record,
-no release run and no tag `v1.1`, and the top on the ECO'd hash has been
-judged only in part. See *Changes since release 1.0*
-below.
+**Status: release 1.1 is not signed off.** Its design is in: every SRAM
+and register-file port of the clusters is clocked only in the cycles
+that access it (`runs/power-baseline.rst`, `runs/macro-clock-gating.rst`),
+and the fabric side launches no configuration transfer while it sees a
+core reset, so that no start is taken with a later configuration
+(`runs/reset-start.rst`). The top was laid out again on that RTL, with a
+routed stage that holds the port registers in the port window. On a
+build of commit `f31d215` from an empty build folder (run
+`signoff-f31d215`, the development build, not `make signoff`), the whole
+sign-off runs of rce_hash, the ECO'd hash and rce_cluster give SIGNOFF
+PASS, the cluster's with `--record` (100.55 mW, `runs/signoff.csv`). The
+top's whole run was stopped after 98 minutes, its DRC deck at window 70
+of 516, with every one of the 24 groups that had reported passing, slack
+and clocks among them; runs with `--only` then passed its mutants and
+routing groups. The top on the ECO'd hash has had no whole run on this
+layout, only its slack, electrical and clocks groups (PASS, port window
+34.3 ps of 35.45). Flat timing passes before and after the ECO. The own checks pass on it (scan shift, four-state reset, SLVT,
+floorplan, views, equivalence). So no level above the partitions is
+signed off on this design, there is no `make signoff` from a clean
+checkout, no record of the top, no release run and no tag `v1.1`. See
+*Changes since release 1.0* below.
 
 **Release 1.0 (tag `v1.0`, commit `baacec6`) is signed off at every
 level.** One `make signoff` from a clean checkout of commit
@@ -89,8 +94,12 @@ power, IR drop) are estimates.
 | core clock 709 ps, top (on the partitions' views) | slack >= 0 | setup +11.9 ps (func SS), hold +0.7 ps (FF, a scan path in `u_control`) | met |
 | core clock 709 ps, hash after the ECO | slack >= 0 | setup +25.6 ps, hold +5.6 ps | met |
 | core clock 709 ps, top on the ECO'd hash | slack >= 0 | setup +11.9 ps, hold +0.7 ps (the top's figures unchanged) | met |
+| core clock 709 ps, cluster, release 1.1 design | slack >= 0 | setup +16.3 ps, hold +1.7 ps (whole run, `signoff-f31d215`) | met, signed off |
+| core clock 709 ps, top, release 1.1 design | slack >= 0 | setup +15.2 ps (func SS), hold +4.2 ps (worst mode and corner), sign-off `--only slack,electrical` on the layout of `f31d215`; the slack group of the unfinished whole run passed too | met, top not signed off |
 | share of new or changed cells in the ECO | under 3% | 0.59% by the project's count (167 of 28,183 cells: 0 added, 55 removed, 112 changed), 0.22% by sign-off's | met |
 | flat timing, register to register, SS and FF, func and shift | slack >= 0 | before the ECO: setup +14.8 ps, hold +0.7 ps; between levels +18.1 and +7.8 ps. After: the same figures to 0.1 ps | met |
+| port registers near the clock's mean arrival (top), release 1.1 design | 35.5 ps | 34.3 ps at SS, 0 of 1,206 over (sign-off `--only clocks` of the top on the ECO'd hash, layout of `f31d215`); clock slew at TT 54.1 ps | met, thin |
+| flat timing, release 1.1 design | slack >= 0 | on the layouts of `f31d215` (the top's SPEF from its `--only slack,electrical` run): setup +13.7 ps, hold +4.2 ps register to register; between levels +13.7 and +20.1 ps. After the ECO the same | met |
 | router and sign-off rule violations | none | 0 and 0 at every level (the top's DRC deck ran on 516 of 2,580 windows; a second draw, `--seed 2` in `signoff-bf7d8eb`, and three more, `--seed 3` to `5` on the same routed DEF (`runs/drc-top-draws.rst`), found 0 in 516 windows each; the draws' overlap was not counted) | met |
 | port registers near the clock's mean arrival (top) | 35.5 ps | 32.4 ps at SS, 0 of 1,206 over | met |
 | clock slew at TT | 60 ps | top 52.3 ps, cluster 32.0, hash 32.6 | met |
@@ -139,6 +148,21 @@ power, IR drop) are estimates.
   the tree (`doc/plan.rst`, Clocks).
 - The stage check of CI times register-to-register paths with propagated
   clocks on the extracted wires once the tree is built.
+- The fabric side launches no configuration transfer while it sees a core
+  reset (`rtl/rce_control.sv`), so a start written then is ignored and no
+  resend follows a taken start into its frame. The interface gives the
+  window in which a start near the end of a core reset is taken, and the
+  top bench's `reset_start` test sweeps it (`runs/reset-start.rst`,
+  `doc/design_review.rst` row S6).
+- The top's last stage on the routed layout holds its port registers in
+  the port window by threshold swaps of tree buffers, and times its setup
+  swaps against port delays counted from the mean arrival on the
+  extracted layout (`flow/rce_top/last_violations.tcl`).
+- The march rate of short rays with every block cached is measured
+  (`make rate-short-rays`) and listed as a miss below 12 steps a ray.
+- The interface and the plan give the reset edges of `insert_ready` and
+  of the AXI outputs, the snapshots' source edges and the other points of
+  a documents review.
 
 ## Using the repository
 
