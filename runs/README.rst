@@ -406,3 +406,5 @@ Records:
 - ``reset-start.rst``: the mend of starts at the end of a core reset, its
   test, the top laid out again with the routed port window stage, and
   the whole runs of ``signoff-f31d215``.
+- ``ci-43c2879.rst``: CI from a clean clone with the control mend, the
+  routed port window stage and the short-ray rate check.
