@@ -39,19 +39,20 @@ rce_hash_eco,synth_cells,17088
 rce_hash_eco,timed_endpoints,22514
 rce_hash_eco,wire_length_um,307879
 rce_top,bench_steps_per_kcycle,786
-rce_top,cell_area_um2,10680.6
+rce_top,cell_area_um2,10658.2
 rce_top,core_area_um2,251476
 rce_top,die_area_um2,251476
 rce_top,excepted_endpoints,4222
 rce_top,exceptions,15
-rce_top,hold_slack_ns,0.000703
+rce_top,hold_slack_ns,0.004245
 rce_top,max_delays_ns,8.449
 rce_top,period_ns,0.709
-rce_top,power_mw,622.323
-rce_top,setup_slack_ns,0.011903
-rce_top,synth_cells,47349
-rce_top,timed_endpoints,65214
-rce_top,wire_length_um,1.52475e+06
+rce_top,power_mw,501.052
+rce_top,power_per_march_rate,0.63747
+rce_top,setup_slack_ns,0.01515
+rce_top,synth_cells,47319
+rce_top,timed_endpoints,65246
+rce_top,wire_length_um,1.54203e+06
 rce_top_eco,bench_steps_per_kcycle,786
 rce_top_eco,cell_area_um2,10680.6
 rce_top_eco,core_area_um2,251476
