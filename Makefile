@@ -66,6 +66,7 @@ ci: ci-model ci-signoff ci-flow ci-early ci-checks ci-equiv ci-links
 ci-model:
 	@echo "== reference model tests"
 	python3 -m pytest -q -p no:cacheprovider model/test_ref.py
+	$(MAKE) --no-print-directory eco-cases-check eco-model-test ECO_SRC=$(CI_DIR)/eco/src ECO_CASES_CHECK=$(CI_DIR)/eco/cases_check
 
 # Checks at the partitions' ports and the insert visibility benches, on
 # the RTL

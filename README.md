@@ -174,7 +174,7 @@ signs a level off.
 
 | command | what it does |
 |---|---|
-| `make -j2 ci` | the test command: model tests, lock, design, bench, coverage and mutants of every level, the flow of every level to GDS, early sign-off, floorplan, stage and equivalence checks, the partitions' view corners, the partition link checks and the insert visibility benches |
+| `make -j2 ci` | the test command: model tests, the ECO patches applied to a copy with its cases and model tests, lock, design, bench, coverage and mutants of every level, the flow of every level to GDS, early sign-off, floorplan, stage and equivalence checks, the partitions' view corners, the partition link checks and the insert visibility benches |
 | `make place-hash`, `place-cluster`, `place-top` | synthesis and layout through placement (`VIEW_STAGE=place` places the top on placed partitions) |
 | `make final-hash`, `final-cluster`, `views-hash`, `views-cluster`, `final-top` | routing to GDS, the partitions' hand-off views, and the top on them |
 | `signoff run signoff/rce_LEVEL.toml` | a whole sign-off run of one level (the partitions first) |
