@@ -341,18 +341,18 @@ exists (every mode and corner, extracted).
    * - signoff-f31d215
      - f31d215
      - every level, development build from an empty build folder
-     - whole runs: rce_hash, rce_hash_eco PASS; rce_cluster PASS with
-       ``--record``; rce_top every reported group PASS, stopped in its
-       DRC, mutants and routing groups at the session's end; rce_top_eco
-       not run
-     - +29.6 (hash), +16.3 (cluster), +25.6 (ECO'd hash), top: slack
-       group PASS
+     - whole runs: rce_hash, rce_hash_eco PASS; rce_cluster, rce_top and
+       rce_top_eco PASS with ``--record`` (the tops' runs at ``-j 14`` in
+       75 and 64 minutes; a first top run at ``-j 4`` was stopped in its
+       DRC)
+     - +29.6 (hash), +16.3 (cluster), +25.6 (ECO'd hash), +15.2 (top and
+       top on the ECO'd hash)
      - 0
-     - +6.8, +1.7, +5.6
+     - +6.8, +1.7, +5.6, +4.2
      - not read
-     - 0 (router); sign-off DRC of the hash, the ECO'd hash and the
-       cluster PASS
-     - 100.55 mW a cluster
+     - 0 (router); sign-off DRC PASS at every level, the tops' 0 in 516
+       windows
+     - 100.55 mW a cluster; top 501.05 mW, 501.12 on the ECO'd hash
 
 Records:
 
@@ -404,7 +404,8 @@ Records:
   the top on them.
 - ``ci-5dc12bb.rst``: CI from a clean clone on release 1.1's design.
 - ``reset-start.rst``: the mend of starts at the end of a core reset, its
-  test, the top laid out again with the routed port window stage, and
-  the whole runs of ``signoff-f31d215``.
+  test, the top laid out again with the routed port window stage, the
+  whole runs of ``signoff-f31d215`` (SIGNOFF PASS at every level), and
+  the ECO model patch that had stopped applying.
 - ``ci-43c2879.rst``: CI from a clean clone with the control mend, the
   routed port window stage and the short-ray rate check.

@@ -120,20 +120,11 @@ the files of commit ``f31d215`` (the partitions' inputs unchanged since
    SIGNOFF PASS rce_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
      figures: power_mw=100.55 setup_slack_ns=0.016338 hold_slack_ns=0.001692 (written with --record)
 
-The top's whole run (``--record``, ``-j 4``) was stopped after 98
+The top's first whole run (``--record``, ``-j 4``) was stopped after 98
 minutes, because its DRC deck, at about one window a minute beside the
-routing check and the mutants, had reached window 70 of 516. Every group
-that had reported passed:
-
-.. code-block:: text
-
-   PASS  lock, size, structure, placement, design, crossings, equiv, grid,
-         parasitics, electrical, slack, corners, rtl, coverage, macros,
-         bench (16 of 16), exceptions, constrained, clocks (16 of 16), sdc,
-         power, lvs, ir, gatesim (24 of 24)
-
-Runs with ``--only`` on the same layout, each with its own output folder,
-gave the figures and the groups that the whole run had not reached:
+routing check and the mutants, had reached window 70 of 516; every group
+that had reported (24) had passed. Runs with ``--only`` on the same
+layout, each with its own output folder, then gave:
 
 .. code-block:: text
 
@@ -147,17 +138,54 @@ gave the figures and the groups that the whole run had not reached:
    PASS  routing      6 of 6 items passed
 
    rce_top_eco --only slack,electrical,clocks
-   PASS  electrical, slack (36 of 36)
-   PASS  clocks       16 of 16 items passed
-         port_skew/func/SS/core_clk: 0.034278 ns (at most 0.03545), 0 of 1206 port registers over
-         slew/func/TT: 54.112 ps (at most 60)
+   PASS  electrical, slack (36 of 36), clocks (16 of 16)
 
-The clocks group of the top on the ECO'd hash times the same top layout,
-so its port window (34.3 ps, 1.2 ps inside the limit) is the top's as
-well. The whole run of the top passed its own clocks group.
+Whole runs of the two tops
+--------------------------
+
+On 2026-12-26 the whole runs of the top and of the top on the ECO'd hash
+ran one after the other at ``-j 14`` with ``--record``, on the same build
+(the top's from the checkout of ``389ac34``, the other's from the files
+that ``766ad25`` commits; the design, flow and constraint files are those
+of ``f31d215``, and the partitions' runs above stand, with the same
+inputs).
+
+.. code-block:: text
+
+   SIGNOFF PASS rce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     75 minutes; drc 0 violations in 516 windows (4,104 s)
+     figures: power_mw=501.05 setup_slack_ns=0.01515 hold_slack_ns=0.004245 power_per_march_rate=0.63747
+   SIGNOFF PASS rce_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     64 minutes; drc 0 violations in 516 windows (3,657 s)
+     figures: power_mw=501.12 setup_slack_ns=0.01515 hold_slack_ns=0.004245 power_per_march_rate=0.63755
+
+   both runs:
+   port_skew/func/FF/core_clk: 0.034814 ns (at most 0.03545), u_fetch.r_data[72]$_DFF_P_/CLK at 0.353, mean 0.3182
+   port_skew/func/SS/core_clk: 0.034278 ns, TT 0.029838 ns; 0 of 1206 port registers over at any corner
+   slew/func/TT: 54.112 ps (at most 60); electrical slew worst 0.311 ns at SS (at most 0.32), 0 pins over
+   ir drop/VDD 0.714 %, drop/VSS 0.899 % (at most 2.25)
+   mutants 93.3 % of 30 (28 caught, 1 proved equivalent), control 95 % of 20
+   levels: rce_cluster PASS; rce_hash PASS (rce_hash_eco for the top on the ECO'd hash)
+
+Both figures sets are in ``runs/signoff.csv``. The port window is thin:
+0.64 ps inside the limit at FF, at a leaf of the fetch unit's read data.
+
+The top on the ECO'd hash was started whole once before, at 09:12 UTC. Its bench,
+mutants and gate simulation failed: ``unknown test
+reset_sweep,reset_start``. Its sources are a patched copy in the build
+folder, made at 01:52 before the bench's comma list of tests, and no
+make step had made it again: ``make eco-src`` stopped, because the last
+hunks of ``eco/model.patch`` no longer applied after the short-ray cases
+(``e225f20``). ``766ad25`` gives the patch its new context and adds the
+ECO'd short-ray cases, ``d008e25`` makes CI apply the patches and compare
+the ECO cases with their generator; that run was stopped at 09:33 and
+started again on a fresh copy. The ECO'd hash's synthesis and views came out
+byte for byte the same from it.
 
 Flat timing (``make flat``, with the top's parasitics from the ``--only``
-run) passes before and after the ECO with the same figures: register to
+run) passes before and after the ECO with the same figures (it was not
+run again on the whole runs' parasitics: their SPEF files equal the
+``--only`` run's at every corner but for the ``*DATE`` line): register to
 register setup +13.7 ps (func SS) and hold +4.2 ps (FF); between levels
 +13.7 and +20.1 ps. The partitions' views against flat timing and the
 views' corner check pass, before and after the ECO. The own checks pass
@@ -168,9 +196,5 @@ the equivalence of the top and the flow's stage check.
 Not run
 -------
 
-- The top's DRC, the levels, goals and record groups, and so SIGNOFF
-  PASS of the top and its record in ``runs/signoff.csv``.
-- A whole run of the top on the ECO'd hash; it was judged only by the
-  slack, electrical and clocks groups above.
 - ``make signoff`` from a clean checkout, the release runs and the tag
   ``v1.1``.

@@ -54,16 +54,17 @@ rce_top,synth_cells,47319
 rce_top,timed_endpoints,65246
 rce_top,wire_length_um,1.54203e+06
 rce_top_eco,bench_steps_per_kcycle,786
-rce_top_eco,cell_area_um2,10680.6
+rce_top_eco,cell_area_um2,10658.2
 rce_top_eco,core_area_um2,251476
 rce_top_eco,die_area_um2,251476
 rce_top_eco,excepted_endpoints,4222
 rce_top_eco,exceptions,15
-rce_top_eco,hold_slack_ns,0.000703
+rce_top_eco,hold_slack_ns,0.004245
 rce_top_eco,max_delays_ns,8.449
 rce_top_eco,period_ns,0.709
-rce_top_eco,power_mw,622.386
-rce_top_eco,setup_slack_ns,0.011903
-rce_top_eco,synth_cells,47349
-rce_top_eco,timed_endpoints,65214
-rce_top_eco,wire_length_um,1.52475e+06
+rce_top_eco,power_mw,501.115
+rce_top_eco,power_per_march_rate,0.637551
+rce_top_eco,setup_slack_ns,0.01515
+rce_top_eco,synth_cells,47319
+rce_top_eco,timed_endpoints,65246
+rce_top_eco,wire_length_um,1.54203e+06

@@ -18,27 +18,24 @@ running over the upper ones on M7, and the top's logic in the north and
 south strips. The routed partitions are in
 `doc/images/rce_hash_routed.png` and `doc/images/rce_cluster_routed.png`.
 
-**Status: release 1.1 is not signed off.** Its design is in: every SRAM
-and register-file port of the clusters is clocked only in the cycles
-that access it (`runs/power-baseline.rst`, `runs/macro-clock-gating.rst`),
-and the fabric side launches no configuration transfer while it sees a
-core reset, so that no start is taken with a later configuration
-(`runs/reset-start.rst`). The top was laid out again on that RTL, with a
-routed stage that holds the port registers in the port window. On a
-build of commit `f31d215` from an empty build folder (run
-`signoff-f31d215`, the development build, not `make signoff`), the whole
-sign-off runs of rce_hash, the ECO'd hash and rce_cluster give SIGNOFF
-PASS, the cluster's with `--record` (100.55 mW, `runs/signoff.csv`). The
-top's whole run was stopped after 98 minutes, its DRC deck at window 70
-of 516, with every one of the 24 groups that had reported passing, slack
-and clocks among them; runs with `--only` then passed its mutants and
-routing groups. The top on the ECO'd hash has had no whole run on this
-layout, only its slack, electrical and clocks groups (PASS, port window
-34.3 ps of 35.45). Flat timing passes before and after the ECO. The own checks pass on it (scan shift, four-state reset, SLVT,
-floorplan, views, equivalence). So no level above the partitions is
-signed off on this design, there is no `make signoff` from a clean
-checkout, no record of the top, no release run and no tag `v1.1`. See
-*Changes since release 1.0* below.
+**Status: every level of release 1.1's design is signed off on a
+development build; the release itself is not.** Its design is in: every
+SRAM and register-file port of the clusters is clocked only in the
+cycles that access it (`runs/power-baseline.rst`,
+`runs/macro-clock-gating.rst`), and the fabric side launches no
+configuration transfer while it sees a core reset, so that no start is
+taken with a later configuration (`runs/reset-start.rst`). The top was
+laid out again on that RTL, with a routed stage that holds the port
+registers in the port window. On a build of commit `f31d215` from an
+empty build folder (run `signoff-f31d215`, the development build, not
+`make signoff`), the whole sign-off runs of rce_hash, the ECO'd hash,
+rce_cluster, rce_top and the top on the ECO'd hash (rce_top_eco) give
+SIGNOFF PASS, the last three with `--record` (`runs/signoff.csv`: top
+501.05 mW, setup +15.2 ps, hold +4.2 ps). Flat timing passes before and
+after the ECO, and the own checks pass on it (scan shift, four-state
+reset, SLVT, floorplan, views, equivalence). There is no `make signoff`
+from a clean checkout of this design yet, no release run and no tag
+`v1.1`. See *Changes since release 1.0* below.
 
 **Release 1.0 (tag `v1.0`, commit `baacec6`) is signed off at every
 level.** One `make signoff` from a clean checkout of commit
@@ -95,20 +92,23 @@ power, IR drop) are estimates.
 | core clock 709 ps, hash after the ECO | slack >= 0 | setup +25.6 ps, hold +5.6 ps | met |
 | core clock 709 ps, top on the ECO'd hash | slack >= 0 | setup +11.9 ps, hold +0.7 ps (the top's figures unchanged) | met |
 | core clock 709 ps, cluster, release 1.1 design | slack >= 0 | setup +16.3 ps, hold +1.7 ps (whole run, `signoff-f31d215`) | met, signed off |
-| core clock 709 ps, top, release 1.1 design | slack >= 0 | setup +15.2 ps (func SS), hold +4.2 ps (worst mode and corner), sign-off `--only slack,electrical` on the layout of `f31d215`; the slack group of the unfinished whole run passed too | met, top not signed off |
+| core clock 709 ps, top, release 1.1 design | slack >= 0 | setup +15.2 ps (func SS), hold +4.2 ps (func and shift FF) (whole run with `--record`, `signoff-f31d215`) | met, signed off |
+| core clock 709 ps, top on the ECO'd hash, release 1.1 design | slack >= 0 | setup +15.2 ps, hold +4.2 ps, the top's figures (whole run with `--record`, `signoff-f31d215`) | met, signed off |
 | share of new or changed cells in the ECO | under 3% | 0.59% by the project's count (167 of 28,183 cells: 0 added, 55 removed, 112 changed), 0.22% by sign-off's | met |
 | flat timing, register to register, SS and FF, func and shift | slack >= 0 | before the ECO: setup +14.8 ps, hold +0.7 ps; between levels +18.1 and +7.8 ps. After: the same figures to 0.1 ps | met |
-| port registers near the clock's mean arrival (top), release 1.1 design | 35.5 ps | 34.3 ps at SS, 0 of 1,206 over (sign-off `--only clocks` of the top on the ECO'd hash, layout of `f31d215`); clock slew at TT 54.1 ps | met, thin |
-| flat timing, release 1.1 design | slack >= 0 | on the layouts of `f31d215` (the top's SPEF from its `--only slack,electrical` run): setup +13.7 ps, hold +4.2 ps register to register; between levels +13.7 and +20.1 ps. After the ECO the same | met |
+| port registers near the clock's mean arrival (top), release 1.1 design | 35.5 ps | 34.8 ps at FF (`u_fetch.r_data[72]`), 34.3 at SS, 29.8 at TT; 0 of 1,206 over (whole runs of the top and the top on the ECO'd hash, `signoff-f31d215`); clock slew at TT 54.1 ps | met, thin (0.6 ps) |
+| flat timing, release 1.1 design | slack >= 0 | on the layouts of `f31d215` (the top's SPEF from its `--only slack,electrical` run, equal to the whole run's but for its date line): setup +13.7 ps, hold +4.2 ps register to register; between levels +13.7 and +20.1 ps. After the ECO the same | met |
 | router and sign-off rule violations | none | 0 and 0 at every level (the top's DRC deck ran on 516 of 2,580 windows; a second draw, `--seed 2` in `signoff-bf7d8eb`, and three more, `--seed 3` to `5` on the same routed DEF (`runs/drc-top-draws.rst`), found 0 in 516 windows each; the draws' overlap was not counted) | met |
+| router and sign-off rule violations, release 1.1 design | none | 0 and 0 at every level (whole runs of `signoff-f31d215`; the tops' DRC deck on 516 of 2,580 windows each) | met |
 | port registers near the clock's mean arrival (top) | 35.5 ps | 32.4 ps at SS, 0 of 1,206 over | met |
 | clock slew at TT | 60 ps | top 52.3 ps, cluster 32.0, hash 32.6 | met |
 | slew limit | 0.32 ns | worst 0.285 ns (top, SS), 0 pins over at any level | met |
 | static IR drop, partitions | 0.75% | hash 0.31%, cluster 0.63% | met (estimates) |
 | static IR drop, top | 2.25% | VDD 0.93%, VSS 1.17% | met (estimate) |
+| static IR drop and slew, top, release 1.1 design | 2.25%, 0.32 ns | VDD 0.71%, VSS 0.90%; slew worst 0.311 ns (SS), 0 pins over (whole runs, `signoff-f31d215`) | met (IR an estimate) |
 | power at TT on the workload | none | 622.3 mW for the top with its partitions | estimate |
-| power at TT on the workload, release 1.1 | at most 560 mW (10% below 622.3) | 500.02 mW (sign-off `--only power` on the layouts of commit `9b0aa43`, run `top-9b0aa43`; clusters 4 x 100.55 mW, hash 65.3 mW) | met in that run (estimate), not signed off |
-| energy per march step, release 1.1 | power_mw / bench_steps_per_kcycle at most 0.7125 (release 1.0: 0.792) | 0.636 (500.02 mW at 786 steps per 1,000 cycles, same run) | met in that run (estimate), not signed off |
+| power at TT on the workload, release 1.1 | at most 560 mW (10% below 622.3) | 501.05 mW (top's whole run with `--record`, `signoff-f31d215`; clusters 4 x 100.55 mW, hash 65.3 mW); 501.12 mW on the ECO'd hash | met (estimate) |
+| energy per march step, release 1.1 | power_mw / bench_steps_per_kcycle at most 0.7125 (release 1.0: 0.792) | 0.637 (501.05 mW at 786 steps per 1,000 cycles, same run); 0.638 on the ECO'd hash | met (estimate) |
 | cells | about 330,000 | 294,126 synthesized (4 x 57,432 + 17,049 + 47,349); 391,795 placed with scan, tree, repair and taps | PIPES = 2 |
 | SRAMs | 64 | 64 | met |
 | starting utilization, clusters and hash | 62%, 63% | 63.2% and 63.0% at the floorplan | met |
