@@ -10,9 +10,9 @@ partition: 64 SRAMs and, at the first synthesis, about 290,000 cells.
 
 ![Routed top level](doc/images/rce_top_routed.png)
 
-The picture shows the routed top (commit `a712c20`, which commit `0125317`
-rebuilds byte for byte; drawn by `make picture PICTURE_LEVEL=rce_top
-PICTURE_STAGE=routed`): the clusters in the four corners as their
+The picture shows the routed top of release 1.1's design (the build of
+commit `f31d215` that run `signoff-f31d215` signed off; drawn by `make
+picture PICTURE_LEVEL=rce_top PICTURE_STAGE=routed`): the clusters in the four corners as their
 abstracts, the hash in the middle column, the buses of the lower clusters
 running over the upper ones on M7, and the top's logic in the north and
 south strips. The routed partitions are in
