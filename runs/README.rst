@@ -409,3 +409,5 @@ Records:
   the ECO model patch that had stopped applying.
 - ``ci-43c2879.rst``: CI from a clean clone with the control mend, the
   routed port window stage and the short-ray rate check.
+- ``ci-ecf1aeb.rst``: CI from a clean clone that applies the ECO patches
+  and compares the ECO cases with their generator.
