@@ -636,9 +636,10 @@ outputs rise at the end of the internal reset. A start is taken when the
 data phase of its write ends more than two fabric cycles after core edge
 q - 2 (3.58 ns after edge q), and lost when it ends earlier. A
 synchronizer that resolves late adds one fabric cycle. STATUS.busy reads
-0 for a lost start, except for one written before the fabric side sees
-the internal reset, for which it reads 1 until the core's first status
-transfer after the reset.
+0 for a lost start, except for one whose write's data phase ends at most
+two fabric cycles after core edge r - 2, where r is the core edge on
+which the AXI READY outputs fall at the start of the internal reset, for
+which it reads 1 until the core's first status transfer after the reset.
 
 STATUS.busy, STATUS.frame_done and the read-only counters are copies of
 core state that cross to the fabric clock in snapshots. A change in the
